@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
+A second reading of the plan added six more cases (S1 to S6).
+Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Software clears enable as a start of frame arrives; the core starts on the old enable while the register file sees a stale idle and passes a table write, so the face pass runs on mixed tables.
+     - serious
+     - The core alone decides table access: served only while idle, the next analysis waits for it, a request that finds the engine busy ends with ERROR. The idle bit comes from the core.
+     - bench run table_busy (write during an analysis, enable cleared at a start of frame, record equal to the model's for the old table)
+   * - R2
+     - Band turns and row tails stall the cascade, so feature cycles measured over a whole pass are 16.1 to 16.5 and could never meet 16.
+     - serious
+     - feature_cycles is the issue rate while two groups are in flight; turns and tails have their own counters and sit inside the analysis budget.
+     - bench run workload: FIGURE feature_cycles, turn_cycles, tail_cycles, analysis_cycles
+   * - R3
+     - With a synchronizer on hresetn, the first AHB transfer after reset completes OKAY without effect.
+     - serious
+     - hresetn is used directly in the hclk domain and timed as recovery and removal against the AHB input budget; rst_core_n keeps its synchronizer and the core-facing ports stay closed until the core is ready.
+     - bench runs reset_ahb and reset_core (access in the first cycle after each reset); recovery and removal in sign-off timing
+   * - R4
+     - An asynchronous core reset clears SRAM address flops inside the macro's address hold window, so a write lands on a mixed address.
+     - serious
+     - The SRAM address, data and mask flops have no reset, and A_MEN and A_WEN are cleared at a clock edge.
+     - CI netlist check that no SRAM address, data or mask pin comes from a flop with asynchronous reset; bench run reset_core (reset during table writes, every other word read back)
+   * - R5
+     - New ECO flops find no room on the frozen clock tree, because the kit's fanout limit of 8 binds clock nets too and hclk had no gate.
+     - serious
+     - A register-write clock gate on hclk; leaves at every ECO site built with spare sinks or clocked spare scan flops.
+     - flow check of sink counts on the ECO-site leaves after clock tree synthesis; each ECO's sign-off with the clock tree frozen
+   * - R6
+     - A 0.4 ns early SRAM clock plus 0.3 ns of gated register spread exceeds the 0.6 ns skew limit.
+     - serious
+     - Any early SRAM tap is at most 0.15 ns; hold at the SRAM inputs is closed with delay cells (about 1,500).
+     - the project's insertion delay and skew script over every clk_core sink; sign-off hold at slow and fast
+   * - R7
+     - With 12 lanes, ceil(64 / L) whole passes take 2,304 cycles against 2,048.
+     - minor
+     - The remaining candidates share the last pass over all lanes.
+     - bench run workload: FIGURE fit_cycles held to 24,576 / PUPIL_LANES
+   * - R8
+     - Two configuration writes straddle an analysis start, which loads a half-written set.
+     - minor
+     - A commit bit; the core loads only the last committed set at analysis start.
+     - bench run commit_torn
+   * - R9
+     - The 64-bit record is read torn when a new one lands between the two reads.
+     - minor
+     - Reading the low word holds the high word for the next read.
+     - bench run commit_torn
+   * - S1
+     - After a core reset released between the two streams' starts of frame, the streams lock onto opposite frames for ever, and an analysis can wait for an eye band two frames later.
+     - serious
+     - core_ctrl owns one frame counter; both streams are dropped until their starts pair within 4,096 cycles, after reset and after any error, and pairing is checked on every frame.
+     - bench run stream_errors (starts 5,000 cycles apart do not pair; the next good pair is analyzed with the right parity)
+   * - S2
+     - After hresetn alone, a stale acknowledge from the core completes the next core-space access, and a reset of the held payload can write a wrong table word.
+     - serious
+     - The held payload has no reset; after hresetn the acknowledge synchronizer starts at one and no request is raised until the acknowledge is seen low.
+     - bench run reset_ahb (hresetn while an acknowledge is high, then a checked core-space access)
+   * - S3
+     - A stream that stops mid-frame leaves an analysis waiting for ever, and software waiting for idle deadlocks with it.
+     - serious
+     - The budget counter runs from the first pixel through every phase; an ingest that misses its limit ends with an error record and the streams are dropped until the next pair.
+     - bench run stream_errors (stream stopped after 60 lines gives a stream_timeout record)
+   * - S4
+     - An asynchronous core reset clears the request flops in front of the SRAM input registers at different times, so a clean write reaches a wrong word.
+     - serious
+     - rst_core_n is synchronized on both edges, so every clk_core flop enters reset at one edge and the SRAM input registers take a whole request or none; the ports still close at once.
+     - bench run reset_core (reset in the middle of table writes, every other word read back); recovery timing of the synchronized reset in sign-off
+   * - S5
+     - Sixteen new flops per ECO are too few, because each new register needs written, committed and active copies (24 flops for 8 bits).
+     - serious
+     - Room for 32 flops per ECO on the leaves of all three register copies and of the pupil_gradient window, with scan and placement space.
+     - flow check of spare sink capacity at the ECO sites after clock tree synthesis
+   * - S6
+     - With 7 or 9 lanes, splitting the last candidates over all lanes needs more gradients per cycle than EYE supplies.
+     - minor
+     - The remaining candidates merge with the last whole pass, shared by pair number, so the lanes need at most two neighbouring gradients a cycle.
+     - pupil_fit unit test at several lane counts; the bench runs at the planned 8 lanes
+
+Not changed
+-----------
+
+- The locked size is 64,000 cells, twice the estimate, because synthesis settings alone move the count by half. The lane count is set from the first synthesis to come near 32,000.
+- Clock insertion delay and skew are not sign-off goals, because the sign-off figures count only registers and leave out SRAM clock pins. The project's own script measures them over every clk_core sink.

@@ -1,0 +1,438 @@
+dms_eye specification
+=====================
+
+dms_eye is the eye-state and gaze-region detector of a driver-monitoring camera SoC.
+It analyzes every second frame of the 60 fps near-infrared stream that the ISP scaler sends on two AXI4-Stream ports.
+For each analyzed frame it finds the face in a 160x120 search plane with a multi-block LBP cascade, finds both eyes in a 96x32 eye band with a second cascade, fits each pupil by radial gradient alignment, measures eye openness, classifies the gaze into one of eight regions and sends one 64-bit record to the safety monitor.
+Software loads the cascade tables and reads status over a 32-bit AHB-Lite port.
+
+The block is one flat hard macro in IHP SG13G2.
+Ports, registers, tables and the record are defined in the interface description (doc/interface.rst).
+This document gives the function exactly enough for the bit-exact reference model (model/) and derives the main sizes and margins.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - clk_core
+     - 115 MHz (8.695 ns), setup uncertainty 0.26 ns, hold 0.05 ns
+   * - hclk
+     - 100 MHz (10.0 ns), asynchronous to clk_core, 0.3 ns and 0.05 ns
+   * - modes
+     - ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1, test_mode = 1, both clocks at 40 ns)
+   * - corners
+     - setup at slow (1.08 V, 125 C, maximum RC), hold at slow and fast, 5% OCV
+   * - clk_core tree
+     - insertion delay at most 3.0 ns, skew at most 0.6 ns at the slow corner over every clk_core sink, SRAM clock pins included
+   * - port budgets
+     - ISP streams 4.3 ns, result record 4.8 ns, AHB-Lite 4.5 ns in and 5.0 ns out, counted from the mean clock arrival at the registers
+   * - throughput
+     - one feature on four adjacent windows per 16 cycles while two window groups are in flight
+   * - latency
+     - every analysis ends within 3,800,000 clk_core cycles of its frame's first pixel
+   * - pupil fit
+     - 24,576 / ``PUPIL_LANES`` cycles per eye, ``PUPIL_LANES`` in 4 to 12, planned 8
+   * - size
+     - about 32,000 cells and ten 512x64 SRAMs
+   * - outline
+     - rectangle 1.5 times as wide as tall, 45% starting utilization, fixed at RTL freeze
+   * - layers
+     - signals on Metal1 to Metal5, supply grid on Metal5 and TopMetal1, nothing on TopMetal2
+   * - static IR drop
+     - at most 3% per rail
+
+Frame timing and analysis phases
+--------------------------------
+
+The plane stream carries the 160x120 search plane as 120 lines of 80 beats.
+The frame stream carries the 320x240 frame as 240 lines of 160 beats.
+Each beat holds two 8-bit pixels, the left one (even x) in bits 7:0.
+``tuser`` marks the first beat of a frame and ``tlast`` the last beat of every line.
+Both ports are always ready outside reset, so the ISP never stalls.
+
+Frame pairing and parity
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_ctrl`` owns one frame counter for both streams.
+A frame pair starts with the first start of frame seen on either stream, and the other stream must show its start of frame within 4,096 cycles (the pairing window).
+Every pair advances the frame counter by one, and pairs with an even counter are analyzed.
+The counter starts at zero after the core's reset.
+
+- After reset, and after any stream error, both streams are dropped until the next pair forms.
+- A start of frame on one stream without its partner inside the window is a pairing error.
+- An analyzed frame that fails its pairing ends with an error record.
+- An even pair that arrives while the previous analysis still runs, while a table access is in progress, or with the enable bit clear, is not analyzed. The first two cases count in FRAMES_DROPPED.
+
+Stream errors
+~~~~~~~~~~~~~
+
+Within a frame, ``tlast`` must be set exactly on the last beat of each line, and ``tuser`` only on the first beat of the frame.
+A missing or early ``tlast``, a ``tuser`` inside a frame, or a beat after the frame's last line is a stream error.
+A ``tuser`` inside a frame also starts the next frame.
+A stream error counts in STREAM_ERRORS, and in an analyzed frame it ends the analysis with an error record (flag ``stream_error``).
+
+Phases of an analysis
+~~~~~~~~~~~~~~~~~~~~~
+
+#. Ingest, while the pair streams in. The plane goes to PLANE0-PLANE4 and the eye band, resampled from the frame, to EYE.
+#. Face pass. The integral builder and the cascade engine scan every 24x24 window of the plane with the face table.
+#. Eye pass, only if a face was found. The builder rebuilds the band from EYE and the engine scans the 24x16 windows of the eye band inside the face box with the eye table.
+#. Pupil fit, for each eye found, left eye first: gradients, openness and the pupil candidates.
+#. Output. The gaze classifier runs and the record goes to the result queue and to the register file.
+
+Budget counter
+~~~~~~~~~~~~~~
+
+A budget counter runs from the first pixel of the analyzed pair through every phase.
+The three limits are the committed BUDGET_INGEST, BUDGET_FACE and BUDGET_EYE values, each clamped to its reset value, so no register setting can push an analysis past 3,800,000 cycles.
+
+- If ingest has not finished when the counter reaches the ingest limit, the analysis ends with an error record (flag ``stream_timeout``), and both streams are dropped until the next pair.
+- At the face limit the engine issues no further feature slot. Windows that did not finish every stage are not candidates, the face pass ends with the best window so far, and the record has the ``budget`` flag.
+- At the eye limit the eye pass ends in the same way, with the ``budget`` flag.
+- The pupil fits and the output always run to completion.
+
+Reset values: ingest 2,000,000, face 3,400,000 and eye 3,780,000 cycles.
+
+Ingest
+------
+
+Search plane
+~~~~~~~~~~~~
+
+``plane_ingest`` packs eight pixels to a 64-bit word.
+Plane row r (0 to 119) is stored in PLANE(r div 24) at word (r mod 24) x 20 + (c div 8), pixel c in byte c mod 8.
+Words 480 to 511 of each PLANE memory are unused.
+
+Eye band
+~~~~~~~~
+
+``eye_resampler`` takes a 48x16 region of the 320x240 frame and resamples it by two in both directions to the 96x32 eye band.
+The region sits on the last face box (Lx, Ly), in plane coordinates, that an earlier analysis found.
+After reset the last face box is (68, 48).
+
+Band pixel (u, v), u in 0 to 95 and v in 0 to 31, is taken from frame position x = 2 Lx + (u div 2), y = 2 Ly + 8 + (v div 2), with fractions dx = u mod 2 and dy = v mod 2.
+With p00 at (x, y), p10 at (x + 1, y), p01 at (x, y + 1) and p11 at (x + 1, y + 1), each coordinate clamped to the frame (x to 319, y to 239)::
+
+    band(u, v) = ((2 - dx)(2 - dy) p00 + dx (2 - dy) p10 + (2 - dx) dy p01 + dx dy p11 + 2) >> 2
+
+Band row v is stored in EYE words v x 12 to v x 12 + 11, pixel u in word v x 12 + (u div 8), byte u mod 8.
+EYE words 0 to 383 hold the band and words 384 to 479 are gradient scratch for the pupil fit.
+
+Integral band
+-------------
+
+The integral image of an image p is
+
+    ii(y, x) = sum of p(r, c) over r < y and c < x, modulo 65,536
+
+Row 0 and column 0 are zero.
+A stored integral row holds columns 1 to W (W = 160 for the plane, 96 for the eye band), four 16-bit values a word, value of column c in word (c - 1) div 4, bits 16 ((c - 1) mod 4) + 15 to 16 ((c - 1) mod 4).
+Even words go to INT0 and odd words to INT1 at address slot x (W / 8) + (word div 2).
+Integral row R uses slot R mod B, where the band height B is 25 for the face pass (24-row windows) and 17 for the eye pass (16-row windows).
+The face band fills 500 words of each INT memory and the eye band 204.
+
+``integral_builder`` fills rows 0 to B - 1 at the start of a pass, writing row 0 as zeros.
+A band turn advances the window row from y to y + 1 and builds integral row y + B into slot y mod B, from integral row y + B - 1 and image row y + B - 1.
+The engine stops for a band turn, because the band leaves no free slot for the next row.
+
+Because every block sum of a window is below 65,536, a block sum taken from four modular integral values is exact.
+
+Cascade
+-------
+
+Windows and groups
+~~~~~~~~~~~~~~~~~~
+
+The face pass scans 24x24 windows at x = 0 to 136 and y = 0 to 96.
+The eye pass scans 24x16 windows at x = 0 to 72 and y = 0 to 16 of the eye band.
+Windows are taken in groups of four adjacent positions, x0, x0 + 1, x0 + 2 and x0 + 3 with x0 a multiple of 4, so a face row has 35 groups and an eye row 19.
+A lane whose window lies outside the scan range, or in the eye pass outside the face box, is masked from the start.
+Groups are scanned row by row, x0 ascending within a row, and a row's groups all finish before the band turns.
+
+Features
+~~~~~~~~
+
+A feature is a 3x3 grid of equal blocks at offset (bx, by) inside the window, each block bw wide and bh tall (1 to 8).
+Its 16 corners are ii(y + by + i bh, x + bx + j bw) for i, j in 0 to 3, and block (i, j) has the sum
+
+    s(i, j) = A - B - C + D modulo 65,536
+
+with A, B, C and D the corners (i, j), (i, j + 1), (i + 1, j) and (i + 1, j + 1).
+The LBP code compares the eight outer blocks with the centre block s(1, 1), one bit each, set when the outer sum is greater than or equal to the centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - 7
+     - 6
+     - 5
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+   * - block (i, j)
+     - (0, 0)
+     - (0, 1)
+     - (0, 2)
+     - (1, 2)
+     - (2, 2)
+     - (2, 1)
+     - (2, 0)
+     - (1, 0)
+
+The feature's 256-bit subset mask selects the leaf: leaf1 if mask bit ``code`` is set, else leaf0.
+Leaves are signed 10-bit values.
+The stage sum is a 16-bit two's complement sum of the leaves of the stage's features, starting from zero.
+
+Stages
+~~~~~~
+
+A feature marked last-of-stage closes its stage.
+Every active lane then compares its stage sum with the stage threshold (signed 16-bit), and a lane whose sum is less than the threshold is masked.
+A group whose lanes are all masked exits at once, with no further slot.
+A lane that passes the stage closed by the feature marked last-of-cascade has passed the cascade, and its score is that last stage sum.
+The face table holds at most 128 features and 32 stages, the eye table at most 64 features and 32 stages.
+
+Selection
+~~~~~~~~~
+
+The face pass keeps the window with the highest score among those that passed the cascade.
+On equal scores the window first in scan order (lower y, then lower x) is kept.
+If no window passed, the record says no face, and the eye pass and the pupil fits are skipped.
+
+In the eye pass, with current face box (Cx, Cy) and last face box (Lx, Ly) from the ingest of this frame, the face box covers band columns 4 (Cx - Lx) to 4 (Cx - Lx) + 95 and band rows 4 (Cy - Ly - 4) to 4 (Cy - Ly - 4) + 95.
+A window is scanned only if it lies wholly inside both the band and that box.
+A passing window with x <= 35 is a left-eye candidate and one with x >= 36 a right-eye candidate.
+Each eye keeps its best window by the face pass's rule, and that window is its 24x16 patch.
+
+When a face is found, its box becomes the last face box for the next analysis.
+
+Engine timing
+~~~~~~~~~~~~~
+
+One feature on one group takes a 16-cycle slot.
+In each cycle of a slot the sequencer reads one corner row position for the four windows: word k from one INT memory and word k + 1 from the other, which together hold any four adjacent columns.
+Column 0 reads as zero.
+Two window groups are in flight and take alternate slots, so a group's stage decision, at most 8 cycles after its last integral read, is known before its next slot.
+A lone group at a row's end may issue back to back on a predicted continue and loses at most 8 cycles when it exits.
+
+The performance counters in ``core_ctrl`` separate three kinds of cycles:
+
+- pair cycles, in which two groups are in flight, and the slots issued in them (feature_cycles is their ratio and must not exceed 16);
+- turn cycles, in which the engine waits for a band turn;
+- tail cycles, in which a lone group runs at a row's end.
+
+Pupil fit
+---------
+
+Gradients
+~~~~~~~~~
+
+``pupil_gradient`` computes Sobel gradients on the 24x16 patch of an eye at band position (ex, ey).
+Patch pixel (i, j), i in 0 to 15 and j in 0 to 23, uses band pixels at (ex + j + dj, ey + i + di) for di, dj in -1 to 1, each coordinate clamped to the band::
+
+    gx = (P[-1][+1] + 2 P[0][+1] + P[+1][+1]) - (P[-1][-1] + 2 P[0][-1] + P[+1][-1])
+    gy = (P[+1][-1] + 2 P[+1][0] + P[+1][+1]) - (P[-1][-1] + 2 P[-1][0] + P[-1][+1])
+
+with P[di][dj] the pixel di rows down and dj columns right.
+Both lie in -1,020 to 1,020.
+With m = max(|gx|, |gy|):
+
+- if m < 16 the gradient is (0, 0);
+- otherwise, with s = bitlength(m) - 7, gxn = gx >> s and gyn = gy >> s (arithmetic shift right for s >= 0, shift left for s < 0).
+
+The normalized pair lies in -128 to 127.
+Gradient n = 24 i + j is stored in EYE word 384 + (n div 4), bits 16 (n mod 4) + 7 to 16 (n mod 4) for gxn and the next byte for gyn.
+
+Openness
+~~~~~~~~
+
+``iris_projection`` projects the vertical gradients into a row profile, P(i) = sum over j of |gyn(i, j)|.
+The upper eyelid row U is the first row of 0 to 7 with the largest P, and the lower eyelid row L the first of 8 to 15 with the largest P.
+The openness is L - U (1 to 15).
+
+Candidate scores
+~~~~~~~~~~~~~~~~
+
+The 64 candidate centres are cx = 5 + 2 a, cy = 4 + b for a, b in 0 to 7, numbered k = 8 b + a.
+For each gradient at (j, i) and candidate (cx, cy), with dx = j - cx, dy = i - cy, d = |dx| + |dy|::
+
+    dot = dx gxn + dy gyn
+    t   = (dot * R(d)) >> 12        (arithmetic shift)
+    score(k) += t * t   if t > 0
+
+where R(d) = floor(4096 / d) for d in 1 to 38, and a gradient at the centre itself (d = 0) adds nothing.
+The pupil is the candidate with the highest score, the lowest k on a tie.
+Scores are 24-bit unsigned.
+
+Each ``pupil_lane`` scores one candidate against the gradient stream, one gradient a cycle.
+A pass streams all 384 gradients and takes ``PUPIL_LANES`` candidates.
+With L = ``PUPIL_LANES``, there are 64 div L whole passes.
+When L does not divide 64 the r = 64 mod L remaining candidates are merged with the last whole pass: its L + r candidates are shared over the lanes by pair number p = L t + lane, so that in cycle t each lane handles candidate p mod (L + r) and gradient p div (L + r), and the partial scores are added per candidate.
+In a cycle the lanes then need at most two neighbouring gradients.
+A fit takes ceil(24,576 / L) cycles plus a fixed pipeline fill, 3,072 cycles for L = 8.
+
+Gaze
+----
+
+``gaze_classifier`` works on the pupil offsets ox = cx - 12 and oy = cy - 8 of each eye found.
+With both eyes, sx = oxL + oxR and sy = oyL + oyR; with one eye, twice its offsets.
+The column is the number of the boundaries X0, X1 and X2 that sx reaches (sx >= Xn), and the row is 1 if sy >= Y0, else 0.
+The region is 4 row + column, 0 to 7.
+Without any eye the region is 0.
+
+Output
+------
+
+``result_port`` holds a two-entry queue of records towards the safety monitor.
+A record that finds the queue full is dropped, counted in RECORDS_DROPPED and flagged in IRQ_STATUS.
+The register file always receives the newest record.
+
+Sizes and margins
+-----------------
+
+Cycle budget of an analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 60 fps a frame lasts 1,916,667 clk_core cycles, so ingest ends before 1,917,000 cycles after the first pixel and the next even frame starts 3,833,333 cycles after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - ingest at 60 fps
+     - at most 1,917,000
+   * - face band fill and 96 band turns
+     - about 25 x 45 + 96 x 45 = 5,400
+   * - face cascade, every window passing every feature
+     - 3,395 x 128 x 16 = 6,952,960, cut by the face limit
+   * - eye cascade, worst case
+     - 323 x 64 x 16 = 330,752, cut by the eye limit
+   * - two gradient passes and two fits at 8 lanes
+     - about 2 x (600 + 3,072 + 50) = 7,450
+   * - margin after the eye limit
+     - 3,800,000 - 3,780,000 = 20,000
+
+A real face table exits most windows in its first stages, so a typical analysis ends a few hundred thousand cycles after ingest.
+
+SRAM read and hold budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A_CLK to A_DOUT is 6.4 to 6.6 ns at the slow corner.
+With 0.26 ns of setup uncertainty and about 0.3 ns for the register's setup, 8.695 - 0.26 - 6.6 - 0.3 leaves about 1.5 ns for the wire to the read register under the pin edge, so no early clock tap is needed.
+The hold time of A_ADDR, A_DIN and A_BM is 0.85 to 1.05 ns at the slow corner against about 0.3 ns of clock-to-output, so about 730 written pins need about 0.8 ns of added delay.
+We close it with delay cells in hold repair, about 1,500 cells, because that keeps every flop on the rising edge and every scan chain on one edge.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The ten macros cover 10 x 784.48 x 191.34 um = 1.501 mm2.
+With about 0.67 mm2 of cells at 45% utilization the core is about 4.82 mm2, 2,690 x 1,793 um at 1.5:1.
+The outline is measured again at each synthesis and fixed at RTL freeze.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+   * - west
+     - two ISP streams (16 + 4 each)
+     - 40
+   * - south
+     - result (66), AHB-Lite (91), irq, hclk, hresetn
+     - 160
+   * - east
+     - clk_core and rst_core_n at the north end, scan_en, test_mode, scan_in[7:0], scan_out[7:0] in the south half
+     - 20
+
+At the 0.48 um track pitch the south edge holds 160 pins in under 100 um of its 2,700 um.
+
+Floorplan
+---------
+
+The SRAMs keep their long edge horizontal (R0 or MX), because their supply pins are vertical Metal4 bars that the Metal5 straps must cross.
+Their pins lie on one long edge, and Metal1 to Metal4 are blocked over them, so every macro faces a logic street.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, south to north
+     - macros, west to east
+     - pins face
+   * - R4, south edge
+     - FEAT0, FEAT1, then the south pin zone
+     - north
+   * - R3, spine bottom
+     - INT0, INT1, empty slot
+     - south
+   * - R2, spine top
+     - PLANE3, PLANE4, EYE
+     - north
+   * - R1, north edge
+     - PLANE0, PLANE1, PLANE2, then 300 um free at the north-east corner
+     - south
+
+- The south street holds the builder and the cascade between INT0/INT1 and FEAT0/FEAT1, with ``core_ctrl``, ``ahb_regs`` and ``result_port`` at its east end by the south pin zone.
+- The north street holds the ingest and the resampler at its west end by the ISP pins, and the pupil units at its east end by EYE and near the clock entry.
+- Channels of 80 um at the west edge and between spine macros, and the empty R3 slot, carry the north-south nets.
+- Every macro has a halo, and the read registers under each pin edge are placed first.
+
+Clocks and resets
+-----------------
+
+- clk_core enters at the north-east corner. A buffered trunk with double width and double spacing runs along the east edge and then west along each street, and the local trees hang below its taps. Any early tap of the SRAM clock pins stays at or below 0.15 ns.
+- hclk enters on the south edge beside the AHB pins and clocks only ``ahb_regs`` and its half of the crossings. The register file sits behind a register-write clock gate.
+- ``clock_gate`` cells (sg13g2_slgcp_1, scan enable on scan_en) stop the cascade lanes, the pupil lanes, the builder and the resampler when idle, and load the core shadow registers.
+- Every crossing is a two-flop ``sync_bit``, a ``reset_sync`` or data held under a four-phase handshake (``cdc_handshake``).
+
+Resets
+~~~~~~
+
+rst_core_n asserts and releases the clk_core domain through ``reset_sync``, which synchronizes both edges, so every clk_core flop enters reset at one clock edge.
+The SRAM input registers then take either a whole request from the cycle before reset or none, and a half-cleared address can never reach a macro.
+clk_core must run for at least three cycles while rst_core_n is low.
+The ports close at once: rst_core_n low forces both tready outputs and res_valid low without waiting for the synchronizer.
+In test_mode the synchronizer is bypassed.
+
+hresetn is released in step with hclk, as AHB-Lite requires, and resets the hclk domain directly.
+Its release is timed as recovery and removal against the AHB input budget, so the slave takes a transfer in the first cycle after reset.
+
+The effect of each reset alone is given in the interface description.
+
+Scan
+----
+
+Every flop is a scan flop.
+Eight chains, seven on clk_core and one on hclk, never mix clocks, are stitched by placement and never end on a synchronizer's first stage.
+A scan shift simulation flushes every chain.
+
+Late changes
+------------
+
+Two functional changes are planned after netlist freeze, each as a script on the routed database with at most 300 cells added or moved, no other instance moved, and the clock tree frozen.
+
+- Glint masking. A pixel above an 8-bit threshold (GLINT_THRESHOLD, reset 255) suppresses every gradient whose 3x3 window holds it. It lands in ``pupil_gradient``, whose 3x3 window registers hold the pixels to compare.
+- Eye-cascade bias. Eye stages compare the stage sum against the threshold plus an 8-bit signed offset (EYE_BIAS); face stages are unchanged. The threshold is registered one cycle ahead of the stage-exit compare with at least 3 ns of slack, so the add fits there.
+
+Each new register needs three copies (written, committed in the core, active for the running analysis), 24 flops for 8 bits, and the glint masking needs a few more to carry pixel marks across its window.
+Room for 32 flops per change is therefore reserved: spare scan flops on the clock leaves of the hclk register file, of the core's pending and active configuration registers, of the threshold register and of the ``pupil_gradient`` window, with whitespace and spare gates beside each site.
+The register map reserves GLINT_THRESHOLD and EYE_BIAS, which read as zero in the base revision.
+
+Verification
+------------
+
+- A bit-exact Python reference model (model/) computes the record of each test case in tests/cases/ from synthetic frames and synthetic cascade tables that its own generator writes.
+- A self-checking testbench, written from this specification apart from the RTL, compares every record with the model's and measures the throughput and latency figures.
+- The sign-off command judges the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes, layout, power, IR drop, DRC and LVS.
+- Own scripts cover the scan shift, a four-state reset check, utilization, clock insertion delay and skew, and the floorplan and scan checks.
