@@ -354,6 +354,8 @@ Table accesses are served only while the core is idle (see below).
 
 Face features are 0 to 127 and eye features 128 to 191, each cascade starting at its first feature and running to the feature marked last-of-cascade.
 Stages are numbered from 0 in the order their last features appear.
+The feature marked last-of-cascade also closes its stage, and a cascade with no such mark ends at its table's last feature (127 or 191).
+A stage number above 31 wraps to its threshold word modulo 32.
 
 .. list-table::
    :header-rows: 1
