@@ -1,0 +1,70 @@
+// 512x64 single-port SRAM with registered request and read data.
+module sram_512x64 (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        req,
+  input  wire        we,
+  input  wire [8:0]  addr,
+  input  wire [63:0] wdata,
+  input  wire [63:0] wmask,
+  output wire [63:0] rdata
+);
+
+  // REQUEST REGISTERS
+  // Address, data and mask flops have no reset, and the enables clear at a
+  // clock edge, so a reset can never change a macro input inside its hold window.
+  reg [8:0]  addr_q;
+  reg [63:0] din_q;
+  reg [63:0] mask_q;
+  reg        men_q;
+  reg        wen_q;
+
+  always @(posedge clk) begin
+    addr_q <= addr;
+    din_q  <= wdata;
+    mask_q <= wmask;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      men_q <= 1'b0;
+      wen_q <= 1'b0;
+    end else begin
+      men_q <= req;
+      wen_q <= req & we;
+    end
+  end
+
+  // MACRO
+  wire [63:0] dout;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men_q),
+    .A_WEN       (wen_q),
+    .A_REN       (men_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (din_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (mask_q),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // READ REGISTER
+  reg [63:0] rdata_q;
+
+  always @(posedge clk) begin
+    rdata_q <= dout;
+  end
+
+  assign rdata = rdata_q;
+
+endmodule
