@@ -1,6 +1,6 @@
 // Eye-state and gaze-region detector top level.
 module dms_eye #(
-  parameter PUPIL_LANES = 8
+  parameter PUPIL_LANES = 4
 ) (
   input  wire        clk_core,
   input  wire        rst_core_n,
