@@ -1,0 +1,27 @@
+# TOOLS
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+VIEW_TOOL := openroad
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+SYNTH_THREADS := 4
+PNR_THREADS := 8
+EQUIV_THREADS := 4
+
+# SYNTHESIS
+# $(call run_synth,LOG): reads DESIGN_TOP, RTL_FILES, SDC_FILE and SYNTH_DIR from the environment.
+run_synth = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
+
+# PLACE AND ROUTE
+# $(call run_stage,SCRIPT,LOG)
+run_stage = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
+
+# OpenROAD reads no database of the place-and-route tool, so pictures and
+# checks read the DEF that each stage writes.
+# $(call run_view,SCRIPT,LOG)
+run_view = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
+
+# EQUIVALENCE
+# $(call run_equiv,NETLIST,WORK_DIR): the placed netlist against the RTL.
+run_equiv = EQUIV_THREADS=$(EQUIV_THREADS) bash tools/equiv.sh $(1) $(2)
