@@ -1,0 +1,152 @@
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+BUILD ?= build
+SYN := $(BUILD)/synth
+FLOW := $(BUILD)/flow
+REPORTS := $(FLOW)/reports
+
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export DESIGN_TOP := $(TOP)
+export SDC_FUNC := $(abspath constraints/func.sdc)
+export SDC_SHIFT := $(abspath constraints/shift.sdc)
+
+FLOW_COMMON := flow/open_design.tcl flow/settings.tcl $(SDC_FUNC) $(FLOW_SETTINGS_EXTRA)
+PLACED := $(FLOW)/6_place_detail
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place early check-floorplan check-sram-inputs equiv picture ci-flow \
+        cts clock-report route finish FORCE
+
+all: place
+
+# CONTENT KEYS
+# A stage runs again when the content of its inputs changes, never for a date
+# alone: each key file is rewritten only when the hash of its inputs differs.
+# $(call key,FILES,WORDS)
+define key
+@mkdir -p $(@D)
+@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Run one layout stage and show the end of its log if it fails.
+# $(call stage,SCRIPT,INPUT_DB,OUTPUT_DB)
+define stage
+@echo "== $(1)"
+@STAGE_IN=$(if $(2),$(abspath $(2))) STAGE_OUT=$(abspath $(3)) NETLIST=$(abspath $(SYN)/synth.v) \
+  $(call run_stage,$(1),$(basename $(3)).log) \
+  || { grep -h "STAGE FAIL\|ERROR\|Error" $(basename $(3)).log | tail -5; rm -f $(3); exit 1; }
+@grep -h "STAGE DONE" $(basename $(3)).log
+endef
+
+# SYNTHESIS
+$(SYN)/synth.key: $(RTL_FILES) FORCE
+	$(call key,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(TOP))
+
+$(SYN)/synth.v: $(SYN)/synth.key
+	@echo "== synthesis of $(TOP)"
+	@DESIGN_TOP=$(TOP) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(abspath $(SYN)) \
+	  $(call run_synth,$(SYN)/synth.log) || { tail -20 $(SYN)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(SYN)/synth.log
+
+synth: $(SYN)/synth.v
+
+# FLOORPLAN, SCAN AND POWER GRID
+$(FLOW)/1_floorplan.key: $(SYN)/synth.v FORCE
+	$(call key,$(SYN)/synth.v flow/floorplan.tcl $(FLOW_COMMON))
+
+$(FLOW)/1_floorplan.odb: $(FLOW)/1_floorplan.key
+	$(call stage,flow/floorplan.tcl,,$@)
+
+$(FLOW)/2_scan_swap.key: $(FLOW)/1_floorplan.odb FORCE
+	$(call key,$< flow/scan_swap.tcl $(FLOW_COMMON))
+
+$(FLOW)/2_scan_swap.odb: $(FLOW)/2_scan_swap.key
+	$(call stage,flow/scan_swap.tcl,$(FLOW)/1_floorplan.odb,$@)
+
+$(FLOW)/3_pdn.key: $(FLOW)/2_scan_swap.odb FORCE
+	$(call key,$< flow/pdn.tcl $(FLOW_COMMON))
+
+$(FLOW)/3_pdn.odb: $(FLOW)/3_pdn.key
+	$(call stage,flow/pdn.tcl,$(FLOW)/2_scan_swap.odb,$@)
+
+floorplan: $(FLOW)/3_pdn.odb
+
+# PLACEMENT AND SCAN CHAINS
+$(FLOW)/4_place_global.key: $(FLOW)/3_pdn.odb FORCE
+	$(call key,$< flow/place_global.tcl $(FLOW_COMMON))
+
+$(FLOW)/4_place_global.odb: $(FLOW)/4_place_global.key
+	$(call stage,flow/place_global.tcl,$(FLOW)/3_pdn.odb,$@)
+
+$(FLOW)/5_scan_stitch.key: $(FLOW)/4_place_global.odb FORCE
+	$(call key,$< flow/scan_stitch.tcl $(FLOW_COMMON))
+
+$(FLOW)/5_scan_stitch.odb: $(FLOW)/5_scan_stitch.key
+	$(call stage,flow/scan_stitch.tcl,$(FLOW)/4_place_global.odb,$@)
+
+$(FLOW)/6_place_detail.key: $(FLOW)/5_scan_stitch.odb FORCE
+	$(call key,$< flow/place_detail.tcl $(FLOW_COMMON))
+
+$(PLACED).odb: $(FLOW)/6_place_detail.key
+	$(call stage,flow/place_detail.tcl,$(FLOW)/5_scan_stitch.odb,$@)
+
+place: $(PLACED).odb
+
+# CHECKS OF THE PLACED DESIGN
+early: $(PLACED).odb
+	signoff run signoff/dms_eye.toml --early $(PLACED).def
+
+check-floorplan: $(PLACED).odb
+	@PLACED_DEF=$(abspath $(PLACED).def) $(call run_view,scripts/check_placed.tcl,$(REPORTS)/check_placed.log) \
+	  ; status=$$?; grep -h "^check_placed" $(REPORTS)/check_placed.log; exit $$status
+
+check-sram-inputs: $(PLACED).odb
+	python3 scripts/check_sram_inputs.py $(PLACED).v
+
+equiv: $(PLACED).odb
+	@RTL_FILES="$(abspath $(RTL_FILES))" SYNTH_DIR=$(abspath $(SYN)) \
+	  $(call run_equiv,$(abspath $(PLACED).v),$(abspath $(BUILD)/equiv))
+
+$(FLOW)/place.png: $(PLACED).odb flow/picture.tcl
+	@PICTURE_DEF=$(abspath $(PLACED).def) PICTURE_PNG=$(abspath $@) $(call run_view,flow/picture.tcl,$(FLOW)/picture.log)
+
+picture: $(FLOW)/place.png
+
+# What CI runs of the layout: the flow through placement and its checks.
+ci-flow: place check-floorplan check-sram-inputs equiv early
+
+# CLOCK TREE
+$(FLOW)/7_cts.key: $(PLACED).odb FORCE
+	$(call key,$< flow/cts.tcl $(FLOW_COMMON))
+
+$(FLOW)/7_cts.odb: $(FLOW)/7_cts.key
+	$(call stage,flow/cts.tcl,$(PLACED).odb,$@)
+
+cts: $(FLOW)/7_cts.odb
+
+CLOCK_REPORT := $(REPORTS)/clock_tree.rpt
+
+$(CLOCK_REPORT): $(FLOW)/7_cts.odb scripts/clock_tree_report.tcl
+	@CLOCK_DEF=$(abspath $(FLOW)/7_cts.def) $(call run_view,scripts/clock_tree_report.tcl,$@) \
+	  ; status=$$?; grep -h "^clock_tree_report" $@; exit $$status
+
+clock-report: $(CLOCK_REPORT)
+
+# ROUTING
+$(FLOW)/8_route.key: $(FLOW)/7_cts.odb FORCE
+	$(call key,$< flow/route.tcl $(FLOW_COMMON))
+
+$(FLOW)/8_route.odb: $(FLOW)/8_route.key
+	$(call stage,flow/route.tcl,$(FLOW)/7_cts.odb,$@)
+
+route: $(FLOW)/8_route.odb
+
+# LATER STAGES
+finish:
+	@echo "$@: this stage is not in the flow yet"; exit 1

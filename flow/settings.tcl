@@ -1,0 +1,105 @@
+# KIT
+# The flow reads the views that sign-off reads: the platform's copies of the kit.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $platform/lef/$sram_master.lef
+set corner_libs [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/${sram_master}_slow_1p08V_125C.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/${sram_master}_fast_1p32V_m55C.lib]]
+set rc_script $platform/setRC.tcl
+set site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set thread_count 8
+
+# FLOORPLAN
+set core_utilisation 0.45
+set core_aspect 1.5                ;# width over height
+set die_margin_x 12.48
+set die_margin_y 11.34
+set west_channel 80.0
+set spine_channel 80.0
+set spine_gap 20.0                 ;# between the backs of R3 and R2
+set macro_halo 20.0
+set pin_side_halo 12.0             ;# keeps the read registers close to A_DOUT
+set street_min 400.0
+set east_free_min 100.0
+set flop_scan_twin {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Macro rows from south to north: wrapper instances west to east ("-" is an
+# empty slot), the side their pins face, and the gap between neighbours.
+set macro_rows {
+  R4 {u_feat0 u_feat1}           north spine
+  R3 {u_int0 u_int1 -}           south spine
+  R2 {u_plane3 u_plane4 u_eye}   north spine
+  R1 {u_plane0 u_plane1 u_plane2} south halo
+}
+set macro_instance u_macro
+
+# Port groups and the stretch of edge they take.
+set port_groups {
+  isp        west  north_street {s_axis_plane_* s_axis_frame_*}
+  bus        south pin_zone     {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq res_*}
+  core_clock east  north_corner {clk_core rst_core_n}
+  test       east  south_half   {scan_en test_mode scan_in* scan_out*}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# POWER GRID
+# The SRAM array supply joins VDD.
+set power_pins {^VDD$ ^VDD!$ ^VDDARRAY!$}
+set ground_pins {^VSS$ ^VSS!$}
+set rail_width 0.44
+set strap_m5_width 0.8
+set strap_m5_rows 7                ;# rows between a VDD and a VSS strap
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 13.6
+set sram_m5_width 1.6
+set sram_m5_spacing 2.0
+set sram_m5_pitch 20.0
+set sram_m5_offset 4.0
+
+# SCAN
+set scan_chains_core 7
+set scan_chains_bus 1
+set scan_band_height 60.0          ;# serpentine band for ordering by location
+
+# PLACEMENT
+set place_density 0.60
+set read_register_rows 2
+set port_buffer sg13g2_buf_4
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.0
+set max_utilisation 70
+
+# CLOCK TREE
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.3
+set clock_layers_ndr Metal3:Metal5
+set sram_clock_buffer sg13g2_buf_2
+set sram_clock_buffers_max 4
+set sram_clock_early_target 0.05     ;# ns before the register mean
+set hold_margin 0.1
+set hold_buffer_percent 10
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 50
+set antenna_margin 30
+set route_end_iteration 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

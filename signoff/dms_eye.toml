@@ -1,0 +1,59 @@
+include = "signoff/dms_eye.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+build = "build"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "$build/synth/synth.v"
+def = "$build/flow/6_place_detail.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["u_*.u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, below any load; each output drives only its read register under the pin edge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes a scan flop after the floorplan, and the chains are stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.enable_q", "u_cdc_access.ack_q", "u_cdc_access.req_q", "u_cdc_commit.ack_q", "u_cdc_commit.req_q",
+        "u_cdc_record.ack_q", "u_cdc_record.req_q", "u_core_ctrl.core_idle", "u_core_ctrl.core_quiet"]
+reason = "level signals between hclk and clk_core, each taken by a two-flop sync_bit: handshake requests and acknowledges, the enable and the core's idle flags"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and leaves the domain through u_reset_sync; in shift mode test_mode bypasses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+reason = "the synchronised core reset reaches hclk only as core_ready, through the sync_bit u_ahb_regs.u_sync_ready"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_access.hold_q", "u_cdc_commit.hold_q", "u_cdc_record.hold_q"]
+reason = "request data held under the four-phase handshake: the destination loads it only once the request has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.response_data_q", "u_core_ctrl.response_error_q"]
+reason = "the table-access response is held in the core until the acknowledge, which the bus side takes through u_cdc_access.u_sync_ack"

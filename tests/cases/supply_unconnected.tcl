@@ -1,0 +1,2 @@
+# The SRAM array supply left off VDD.
+set power_pins {^VDD$ ^VDD!$}
