@@ -305,7 +305,7 @@ Each holds its figure for the last completed analysis, except the three event co
      - cycles a lone group ran at a row's end
    * - 0x0110
      - PERF_FIT_CYCLES
-     - cycles of the last pupil fit
+     - cycles of the last pupil fit, from the cycle of its start through the cycle of its done
    * - 0x0114
      - PERF_ANALYSIS_CYCLES
      - first pixel to the record's entry into the queue

@@ -276,10 +276,10 @@ A pass streams all 384 gradients and takes ``PUPIL_LANES`` candidates.
 With L = ``PUPIL_LANES``, there are 64 div L whole passes.
 When L does not divide 64 the r = 64 mod L remaining candidates are merged with the last whole pass: its L + r candidates are shared over the lanes by pair number p = L t + lane, so that in cycle t each lane handles candidate p mod (L + r) and gradient p div (L + r), and the partial scores are added per candidate.
 In a cycle the lanes then need at most two neighbouring gradients.
-A fit takes ceil(24,576 / L) cycles plus a short pipeline fill of 17 + L + (64 mod L) cycles.
+A fit takes ceil(24,576 / L) cycles plus a short pipeline fill of 18 + L + (64 mod L) cycles, counted from the cycle of its start through the cycle of its done.
 
 The block is built with L = 4.
-The first synthesis gave 44,639 cells at the planned 8 lanes and 37,653 at 4, so 4 lanes come nearest the 32,000-cell estimate, and a fit takes 6,144 + 21 = 6,165 cycles.
+The first synthesis gave 44,639 cells at the planned 8 lanes and 37,653 at 4, so 4 lanes come nearest the 32,000-cell estimate, and a fit takes 6,144 + 22 = 6,166 cycles.
 
 Gaze
 ----
@@ -319,7 +319,7 @@ At 60 fps a frame lasts 1,916,667 clk_core cycles, so ingest ends before 1,917,0
    * - eye cascade, worst case
      - 323 x 64 x 16 = 330,752, cut by the eye limit
    * - two gradient passes and two fits at 4 lanes
-     - about 2 x (600 + 6,165 + 50) = 13,630
+     - about 2 x (600 + 6,166 + 50) = 13,632
    * - margin after the eye limit
      - 3,800,000 - 3,780,000 = 20,000
 
