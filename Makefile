@@ -13,7 +13,6 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_TOP := $(TOP)
 export SDC_FUNC := $(abspath constraints/func.sdc)
-export SDC_SHIFT := $(abspath constraints/shift.sdc)
 
 FLOW_COMMON := flow/open_design.tcl flow/settings.tcl $(SDC_FUNC) $(FLOW_SETTINGS_EXTRA)
 PLACED := $(FLOW)/6_place_detail
@@ -46,7 +45,7 @@ endef
 
 # SYNTHESIS
 $(SYN)/synth.key: $(RTL_FILES) FORCE
-	$(call key,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(TOP))
+	$(call key,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk flow/settings.tcl,$(TOP))
 
 $(SYN)/synth.v: $(SYN)/synth.key
 	@echo "== synthesis of $(TOP)"
@@ -147,6 +146,17 @@ $(FLOW)/8_route.odb: $(FLOW)/8_route.key
 
 route: $(FLOW)/8_route.odb
 
-# LATER STAGES
-finish:
-	@echo "$@: this stage is not in the flow yet"; exit 1
+# FINISH AND GDS
+$(FLOW)/9_finish.key: $(FLOW)/8_route.odb FORCE
+	$(call key,$< flow/finish.tcl $(FLOW_COMMON))
+
+$(FLOW)/9_finish.odb: $(FLOW)/9_finish.key
+	$(call stage,flow/finish.tcl,$(FLOW)/8_route.odb,$@)
+
+$(FLOW)/dms_eye.gds: $(FLOW)/9_finish.odb flow/gds_merge.py
+	@echo "== GDS merge"
+	@GDS_DEF=$(abspath $(FLOW)/9_finish.def) GDS_OUT=$(abspath $@) \
+	  klayout -zz -r flow/gds_merge.py > $(FLOW)/gds_merge.log 2>&1 || { tail -5 $(FLOW)/gds_merge.log; exit 1; }
+	@grep -h "^gds_merge" $(FLOW)/gds_merge.log
+
+finish: $(FLOW)/dms_eye.gds

@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 create_ndr -name clock_trunk -width [list $clock_layers_ndr *2] -spacing [list $clock_layers_ndr *2]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -apply_ndr none
+  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew -apply_ndr none
 
 # The trunk is every clock net that drives only clock buffers and gates; it
 # gets double width and double spacing. Nets at registers and SRAMs keep the

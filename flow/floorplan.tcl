@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc snap {value pitch} { expr {round($value / $pitch) * $pitch} }
+proc snap_down {value pitch} { expr {floor($value / $pitch + 1e-9) * $pitch} }
 
 # AREA
 # Every flop is counted at the area of its scan twin, which it becomes after this stage.
@@ -86,7 +87,7 @@ set placed {}
 foreach {row slots faces gap} $macro_rows {
   set spacing [expr {$gap eq "spine" ? $spine_channel : $macro_halo}]
   set orient [expr {$faces eq "north" ? "MX" : "R0"}]
-  set y [snap [dict get $row_bottom $row] $track_pitch_y]
+  set y [snap_down [dict get $row_bottom $row] $track_pitch_y]
   set x [expr {$core_lx + $west_channel}]
   foreach wrapper $slots {
     if {$wrapper ne "-"} {

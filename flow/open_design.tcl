@@ -1,4 +1,3 @@
-# Shared opening of a stage: libraries by corner, the design, wire values and the mode's constraints.
 source [file join [file dirname [info script]] settings.tcl]
 if {[info exists ::env(FLOW_SETTINGS_EXTRA)] && $::env(FLOW_SETTINGS_EXTRA) ne ""} {
   source $::env(FLOW_SETTINGS_EXTRA)
@@ -21,6 +20,7 @@ if {[info exists ::env(STAGE_IN)] && $::env(STAGE_IN) ne ""} {
 }
 
 source $rc_script
+
 proc stage_fail {message} {
   puts "STAGE FAIL: $message"
   exit 1

@@ -90,10 +90,11 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.3
+set clock_buffer_distance 900     ;# um between tree buffers; 700 to 1200 gave 2.68 to 3.09 ns of insertion
 set clock_layers_ndr Metal3:Metal5
 set sram_clock_buffer sg13g2_buf_2
 set sram_clock_buffers_max 4
-set sram_clock_early_target 0.05     ;# ns before the register mean
+set sram_clock_early_target 0.10     ;# ns before the register mean; one buffer adds about 0.3 ns
 set hold_margin 0.1
 set hold_buffer_percent 10
 
@@ -103,3 +104,6 @@ set route_congestion_iterations 50
 set antenna_margin 30
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# FINISH
+set rcx_rules $platform/rcx_patterns.rules

@@ -15,7 +15,8 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "$build/synth/synth.v"
-def = "$build/flow/6_place_detail.def"
+def = "$build/flow/9_finish.def"
+gds = "$build/flow/dms_eye.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -23,6 +24,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[timing.macro_pin]]
 name = ["u_*.u_macro/A_DOUT*"]
 reason = "the SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, below any load; each output drives only its read register under the pin edge"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave treats SEQ and NONSEQ transfers alike, so only htrans[1], a transfer in progress, is read"
 
 [[inserted]]
 hold = { scan_en = 0 }
