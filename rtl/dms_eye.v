@@ -749,7 +749,9 @@ module dms_eye #(
   assign feat_wdata = {table_wdata, table_wdata};
   assign feat_wmask = {{32{table_mask_hi}}, {32{~table_mask_hi}}};
 
-  sram_512x64 u_feat0 (
+  sram_512x64 #(
+    .MASKED (1)
+  ) u_feat0 (
     .clk   (clk_core),
     .rst_n (rst_n),
     .req   (feat0_req),
@@ -760,7 +762,9 @@ module dms_eye #(
     .rdata (feat0_rdata)
   );
 
-  sram_512x64 u_feat1 (
+  sram_512x64 #(
+    .MASKED (1)
+  ) u_feat1 (
     .clk   (clk_core),
     .rst_n (rst_n),
     .req   (feat1_req),

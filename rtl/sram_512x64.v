@@ -1,5 +1,7 @@
 // 512x64 single-port SRAM with registered request and read data.
-module sram_512x64 (
+module sram_512x64 #(
+  parameter MASKED = 0               // 1: writes go through wmask
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        req,
@@ -15,15 +17,30 @@ module sram_512x64 (
   // clock edge, so a reset can never change a macro input inside its hold window.
   reg [8:0]  addr_q;
   reg [63:0] din_q;
-  reg [63:0] mask_q;
+  wire [63:0] mask;
   reg        men_q;
   reg        wen_q;
 
   always @(posedge clk) begin
     addr_q <= addr;
     din_q  <= wdata;
-    mask_q <= wmask;
   end
+
+  // An unmasked memory ties its mask pins high, so no register and no hold
+  // delay cells sit in front of them.
+  generate
+    if (MASKED) begin : g_mask
+      reg [63:0] mask_q;
+
+      always @(posedge clk) begin
+        mask_q <= wmask;
+      end
+
+      assign mask = mask_q;
+    end else begin : g_no_mask
+      assign mask = {64{1'b1}};
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -47,7 +64,7 @@ module sram_512x64 (
     .A_DIN       (din_q),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
-    .A_BM        (mask_q),
+    .A_BM        (mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),
