@@ -1,0 +1,70 @@
+Integration notes
+=================
+
+dms_eye is delivered as one flat hard block with its own clock trees, supply grid and scan chains.
+These notes cover what the chip needs to place, connect, time and power it.
+Ports, registers and behaviour are in the interface description; the figures quoted here name the run that measured them.
+
+Views
+-----
+
+``make handoff`` builds the views of the signed-off database into ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - dms_eye.gds
+   * - abstract
+     - dms_eye.lef
+   * - timing, slow, typical and fast
+     - dms_eye_<corner>.lib, written from the functional SDC without the driving-cell lines
+   * - netlist
+     - dms_eye.v (routed, scan stitched)
+   * - parasitics
+     - dms_eye_<corner>.spef
+   * - constraints
+     - constraints/func.sdc and constraints/shift.sdc
+   * - pin order
+     - dms_eye_pins.csv (port, edge, layer, position)
+
+Placement and pins
+------------------
+
+- The outline is a rectangle 1.5 times as wide as tall, fixed at RTL freeze. Macros and pins must not be rotated; the block may be mirrored about the vertical axis only if the ISP is then on the east side.
+- The ISP streams are on the west edge, level with the north street.
+- AHB-Lite, the result record, irq, hclk and hresetn are on the south edge, in the pin zone east of FEAT1.
+- clk_core and rst_core_n are on the east edge at the north-east corner, where the chip's clock spine ends.
+- scan_en, test_mode, scan_in and scan_out are on the east edge, in its south half.
+- Pins are on Metal2 (south edge) and Metal3 (west and east edges).
+
+Clocks
+------
+
+- clk_core must arrive at the block's pin with the latency that balances the ISP's launch registers against the block's own insertion delay, at most 3.0 ns at the slow corner.
+- hclk is asynchronous to clk_core. The AHB fabric balances its tree against the block's hclk insertion delay.
+- Port budgets are counted from the mean clock arrival at the block's registers, so the chip's timing sees the block's inputs and outputs as if its registers were at the pins with the listed budgets (ISP streams 4.3 ns, result record 4.8 ns, AHB-Lite 4.5 ns in and 5.0 ns out).
+
+Resets
+------
+
+- rst_core_n may be asserted at any time and released at any time. clk_core must run for at least three cycles while it is low.
+- hresetn must be released in step with hclk, as AHB-Lite requires.
+- Each reset may be used alone. Its effect on the other domain is given in the interface description.
+
+Power
+-----
+
+- The supply pins are the block's vertical TopMetal1 straps of VDD and VSS. TopMetal2 belongs to the chip and is not used inside the block.
+- The chip's TopMetal2 straps are expected to run horizontally across the block and to connect to every TopMetal1 strap they cross. The static IR drop figure of the block assumes feed points at those crossings, with a TopMetal2 pitch of 100 um per net.
+- The block's share of the static drop is 3% per rail. The chip's own drop down to the feed points comes on top and must be budgeted at chip level.
+- The SRAM array supply (VDDARRAY) is joined to VDD inside the block.
+
+Test
+----
+
+- Scan: eight chains, seven on clk_core and one on hclk (chain 7). In shift mode scan_en and test_mode are high and both clocks run at 40 ns. The chain lengths are in the stitch report of the flow.
+- test_mode bypasses the core reset synchronizer, so rst_core_n resets the core directly in test.
+- The SRAM BIST inputs are tied off in the block; the SRAMs are tested through the functional path.

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the flow on a committed state.
+Slack figures are the slow corner with OCV and uncertainty, from the flow's own timing unless the stage says sign-off.
+Hold before the clock tree is with ideal clocks and is closed by the delay cells of the clock-tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells (synthesis)
+     - record
+   * - r01
+     - 1a246d7, 8 lanes
+     - detailed placement
+     - +0.76
+     - 0
+     - -0.71 (ideal)
+     - not routed
+     - not routed
+     - 44,639
+     - r01_trial_netlist.rst
+   * - r02
+     - 357cd1b
+     - sign-off without DRC, power and the function group
+     - +0.83
+     - 0
+     - +0.033
+     - 0
+     - router 0
+     - 37,659
+     - r02_first_signoff.rst
+   * - r03
+     - f020906
+     - GDS
+     - +0.96
+     - 0
+     - +0.075
+     - 2 gcell edges over by one track at global route, 0 after
+     - router 0
+     - 37,174
+     - r03_sram_mask.rst
