@@ -88,10 +88,10 @@ Each row gives the failing case, its severity, the fix now in the specification,
      - With 7 or 9 lanes, splitting the last candidates over all lanes needs more gradients per cycle than EYE supplies.
      - minor
      - The remaining candidates merge with the last whole pass, shared by pair number, so the lanes need at most two neighbouring gradients a cycle.
-     - pupil_fit unit test at several lane counts; the bench runs at the planned 8 lanes
+     - the model's self-check (model/test_model.py) gives equal scores and ceil(24,576 / L) cycles for 4 to 12 lanes; the RTL's merged pass was run against the model at 4 to 12 lanes by a unit bench that is not in the repository, and the committed bench runs only the built 4 lanes
 
 Not changed
 -----------
 
-- The locked size is 64,000 cells, twice the estimate, because synthesis settings alone move the count by half. The lane count is set from the first synthesis to come near 32,000.
+- The locked size is 64,000 cells, twice the estimate, because synthesis settings alone move the count by half. The lane count is set from the first synthesis to come near 32,000: 4 lanes, 37,174 cells.
 - Clock insertion delay and skew are not sign-off goals, because the sign-off figures count only registers and leave out SRAM clock pins. The project's own script measures them over every clk_core sink.
