@@ -13,9 +13,12 @@ import dms_eye_model as model  # noqa: E402
 
 SEED = 0x0D5E7E
 SUPERSAMPLE = 4
-FACE_STAGES = (4, 8, 12, 16, 20, 28, 40)
-EYE_STAGES = (4, 8, 12, 16, 24)
+FACE_STAGES = (1, 3, 8, 12, 16, 20, 28, 40)
+EYE_STAGES = (1, 3, 8, 12, 16, 24)
 CANDIDATES = 40
+SHORT_STAGES = 2
+SHORT_CANDIDATES = 400
+LONG_STAGE = 8
 NEGATIVE_POOL = 4000
 COVERAGE_WEIGHT = 8
 TRAINING_FACES = 240
@@ -46,6 +49,7 @@ class Face:
     hidden: tuple = ()
     brightness: float = 1.0
     covers: tuple = ()
+    eye_shift: tuple = (0, 0)             # both eyes, in frame pixels right and down
 
 
 @dataclass
@@ -88,6 +92,8 @@ def face_layers(face, rng):
     value = np.where(hair, 48 * b, value)
 
     for side, (ex, ey) in enumerate(EYE_CENTRES):
+        ex += face.eye_shift[0]
+        ey += face.eye_shift[1]
         brow = (np.abs(fx - ex) <= 6.5) & (fy >= 9.5) & (fy <= 11.5)
         value = np.where(brow, 72 * b, value)
 
@@ -266,7 +272,7 @@ class NegativeSource:
         return np.stack([table[y:y + self.height + 1, x:x + self.width + 1] for table, x, y in found], axis=-1)
 
 
-def train_cascade(name, stage_sizes, data, rng, height, tolerant, near_from, last_share):
+def train_cascade(name, stage_sizes, data, rng, height, tolerant, near_from, last_share, misses):
     """Greedy stage-by-stage choice of features.
 
     Windows next to a true position count as positives for the features of the first
@@ -284,6 +290,7 @@ def train_cascade(name, stage_sizes, data, rng, height, tolerant, near_from, las
         near_weights = np.ones(near.shape[-1])
         stage = []
         any_tolerant = False
+        short = s < SHORT_STAGES
         for t in range(size):
             loose = s < tolerant or (last and t < round(size * last_share))
             any_tolerant |= loose
@@ -294,7 +301,7 @@ def train_cascade(name, stage_sizes, data, rng, height, tolerant, near_from, las
                 positive_train, positive_check = train, check
             sharp = s >= near_from and not loose
             best = None
-            for _ in range(CANDIDATES):
+            for _ in range(SHORT_CANDIDATES if short else CANDIDATES):
                 g = random_geometry(rng, height)
                 g.mask[patch_codes(positive_train, g)] = True
                 coverage = float(g.mask[patch_codes(positive_check, g)].mean())
@@ -310,16 +317,24 @@ def train_cascade(name, stage_sizes, data, rng, height, tolerant, near_from, las
                 if best is None or cost < best[0]:
                     best = (cost, g, coverage, false_rate, pool_hit, near_hit)
             _, g, coverage, false_rate, pool_hit, near_hit = best
+
+            # The early stages reject most windows with few features, so every positive must hit them.
+            if short:
+                g.mask[patch_codes(positive_check, g)] = True
+                pool_hit = g.mask[patch_codes(pool, g)]
+                false_rate = float((pool_weights * pool_hit).sum() / pool_weights.sum())
             g.leaf0, g.leaf1 = leaves(coverage, false_rate)
             pool_weights = pool_weights * np.where(pool_hit, 2.0, 0.5)
             if sharp:
                 near_weights = near_weights * np.where(near_hit, 2.0, 0.5)
             stage.append(g)
 
-        # Threshold: every training window passes with one miss to spare
+        # Threshold: every training window passes with misses to spare, none for a lone feature, one for a
+        # short stage and the given number for a long one
         positives = [train, check, near] if any_tolerant else [train, check]
         sums = stage_sums(np.concatenate(positives, axis=-1), stage)
-        spare = max(g.leaf1 - g.leaf0 for g in stage)
+        steps = sorted((g.leaf1 - g.leaf0 for g in stage), reverse=True)
+        spare = sum(steps[:0 if size == 1 else misses if size >= LONG_STAGE else 1])
         thresholds.append(int(sums.min()) - spare)
         stages.append(stage)
 
@@ -446,11 +461,26 @@ def write_case(root, name, tables, config_words, frames):
     model.write_hex(os.path.join(folder, "frame.hex"), frame_beats, 4)
     model.write_hex(os.path.join(folder, "expected.hex"), [r["record"] for r in results], 16)
     model.write_hex(os.path.join(folder, "mask.hex"), [r["mask"] for r in results], 16)
+    model.write_hex(os.path.join(folder, "slots.hex"), slot_words(results), 8)
     print(f"{name}:")
     for k, result in enumerate(results):
         print(f"  {k}: {model.describe_record(result['full_record'])}"
               f"  [mask {result['mask']:016x}, face slots {result['face_slots']}, eye slots {result['eye_slots']}]")
     return results
+
+
+def slot_words(results):
+    """Feature slots of both passes and the rows that issued any, per frame; zeros where a limit cuts."""
+    words = []
+    for result in results:
+        if result["budget"] == "cut":
+            words += [0, 0]
+            continue
+        rows = 0
+        for groups in (result["face_groups"], result.get("eye_groups", [])):
+            rows += len({group["y"] for group in groups if group["slots"]})
+        words += [result["face_slots"] + result["eye_slots"], rows]
+    return words
 
 
 def fields(result):
@@ -539,6 +569,37 @@ def build_cases(root, tables, pass_tables):
     results = write_case(root, "gaze", tables, gaze_config, gaze_frames)
     regions = sorted(fields(result)["gaze"] for result in results)
     expect(regions == list(range(8)), f"gaze regions {regions}")
+    scores = sorted(results[3]["eyes"][1]["scores"], reverse=True)
+    expect(scores[0] - scores[1] < scores[0] // 200, "gaze frame 3: the right pupil wins by a wide margin")
+
+    # lanes: the face first in scan order ties with a second face and lies in lane 1, 2 or 3 of its group,
+    # over plane rows 72-95. The face box moves so that the eyes stay in the band, and the last frames have
+    # the eyes set a frame pixel aside, which puts the eye patches at other band columns and rows.
+    frames = [((69, 50), (114, 50), (0, 0), (1.5, 0.5)), ((71, 52), (20, 53), (0, 0), (0.9, 0.1)),
+              ((70, 54), (110, 54), (0, 0), (0.3, -0.3)), ((73, 56), (120, 57), (0, 0), (-0.3, 0.5)),
+              ((72, 54), None, (1, 0), (-0.9, 0.1)), ((73, 52), None, (1, 0), (-1.5, -0.3)),
+              ((74, 53), None, (1, -1), (-2.1, 0.5))]
+    scenes = []
+    for k, (first, second, eye_shift, pupil) in enumerate(frames):
+        faces = [Face(*first, pupils=(pupil, pupil), eye_shift=eye_shift)]
+        if second:
+            faces.append(Face(*second, pupils=((-1.0, 0.0),) * 2, brightness=0.95))
+        scenes.append(Scene(faces, 1101 + k))
+    results = write_case(root, "lanes", tables, model.Config.words(len(scenes)), scene_frames(scenes))
+    for result, scene in zip(results, scenes):
+        first = scene.faces[0]
+        expect_face(result, first)
+        expect_eyes(result, 1, 1)
+        expect(first.y + model.FACE_WIN[1] > 72, f"lanes: face at ({first.x},{first.y}) misses PLANE3")
+        for second in scene.faces[1:]:
+            score = result["face"]["score"]
+            tie = result["face"]["passed"][second.y, second.x] and score[second.y, second.x] == score[first.y, first.x]
+            expect(tie, f"lanes: faces at ({first.x},{first.y}) and ({second.x},{second.y}) do not tie")
+    expect({scene.faces[0].x % 4 for scene in scenes if len(scene.faces) == 2} == {1, 2, 3},
+           "lanes: a lane without a tie")
+    columns = {eye["ex"] % 4 for result in results for eye in result["eyes"]}
+    rows = {eye["ey"] % 4 for result in results for eye in result["eyes"]}
+    expect({0, 2} <= columns and {0, 2} <= rows, f"lanes: eye patches at columns {columns} and rows {rows} mod 4")
 
     # pass_all
     face = Face(*centre)
@@ -586,10 +647,11 @@ def main():
     rng = np.random.default_rng(SEED)
     print("face table")
     face_stages, face_thresholds = train_cascade("face", FACE_STAGES, face_training(rng), rng, 24,
-                                                 tolerant=6, near_from=6, last_share=0.5)
+                                                 tolerant=len(FACE_STAGES) - 1, near_from=len(FACE_STAGES) - 1,
+                                                 last_share=0.5, misses=2)
     print("eye table")
     eye_stages, eye_thresholds = train_cascade("eye", EYE_STAGES, eye_training(rng), rng, 16,
-                                               tolerant=0, near_from=len(EYE_STAGES) - 1, last_share=0.0)
+                                               tolerant=0, near_from=len(EYE_STAGES) - 1, last_share=0.0, misses=1)
     tables = table_words(face_stages, face_thresholds, eye_stages, eye_thresholds)
     pass_tables = table_words(face_stages, face_thresholds, eye_stages, eye_thresholds, pass_all=True)
     print(f"tables trained in {time.time() - start:.1f} s")

@@ -283,7 +283,8 @@ module dms_eye_tb;
   localparam int SERVICE_SETUP = 9;
   localparam int SERVICE_FRAME_SOURCE = 10;
   localparam int SERVICE_PLANE_SOURCE = 11;
-  localparam int SERVICES = 12;
+  localparam int SERVICE_SLOTS_CHECK = 12;
+  localparam int SERVICES = 13;
 
   event request_event;
   int request_queue[$];
@@ -727,11 +728,13 @@ module dms_eye_tb;
   logic [31:0] config_mem[0:7];
   logic [63:0] expected_mem[0:MAX_FRAMES - 1];
   logic [63:0] mask_mem[0:MAX_FRAMES - 1];
+  logic [31:0] slots_mem[0:2 * MAX_FRAMES - 1];    // feature slots and rows that issued any, per frame
   int case_frames = 0;
 
   task automatic read_case(input string name);
     string dir = {case_root, "/", name, "/"};
-    string files[7] = '{"feat0.hex", "feat1.hex", "config.hex", "plane.hex", "frame.hex", "expected.hex", "mask.hex"};
+    string files[8] = '{"feat0.hex", "feat1.hex", "config.hex", "plane.hex", "frame.hex", "expected.hex", "mask.hex",
+                        "slots.hex"};
     foreach (files[i]) begin
       int fd = $fopen({dir, files[i]}, "r");
       if (fd == 0) fail($sformatf("case %s: %s%s missing", name, dir, files[i]));
@@ -749,8 +752,10 @@ module dms_eye_tb;
     $readmemh({dir, "frame.hex"}, frame_mem, 0, case_frames * FRAME_BEATS - 1);
     $readmemh({dir, "expected.hex"}, expected_mem, 0, case_frames - 1);
     $readmemh({dir, "mask.hex"}, mask_mem, 0, case_frames - 1);
+    $readmemh({dir, "slots.hex"}, slots_mem, 0, 2 * case_frames - 1);
     for (int k = 0; k < case_frames; k++)
-      if ($isunknown(expected_mem[k]) || $isunknown(mask_mem[k]))
+      if ($isunknown(expected_mem[k]) || $isunknown(mask_mem[k]) || $isunknown(slots_mem[2 * k])
+          || $isunknown(slots_mem[2 * k + 1]))
         fail($sformatf("case %s: expected record %0d missing", name, k));
   endtask
 
@@ -1028,6 +1033,42 @@ module dms_eye_tb;
     end_service(SERVICE_REGS_CHECK);
   endtask
 
+  // Every group issues a slot for each feature until all its lanes are masked, so the model gives the slots
+  // of an analysis. The counters split them into pair slots and the slots of the lone group at each row's
+  // end, which issues back to back and loses at most 8 cycles when it exits.
+  int slots_check_frame;
+  string slots_check_what;
+
+  task automatic check_slots(input int frame_index, input string what);
+    slots_check_frame = frame_index;
+    slots_check_what = what;
+    start_service(SERVICE_SLOTS_CHECK);
+    wait_done(SERVICE_SLOTS_CHECK);
+  endtask
+
+  task automatic slots_check_service();
+    logic [31:0] pair_cycles, pair_slots, tail_cycles;
+    longint slots, rows, lone;
+    string what;
+    what = slots_check_what;
+    slots = slots_mem[2 * slots_check_frame];
+    rows = slots_mem[2 * slots_check_frame + 1];
+    if (mask_mem[slots_check_frame] !== ALL_BITS || slots == 0) begin
+      fail($sformatf("%s: the model gives no slot count for a frame cut by a limit", what));
+    end else begin
+      reg_read(PERF_PAIR_CYCLES, pair_cycles);
+      reg_read(PERF_PAIR_SLOTS, pair_slots);
+      reg_read(PERF_TAIL_CYCLES, tail_cycles);
+      lone = slots - longint'(pair_slots);
+      if (lone < 0 || longint'(tail_cycles) < 16 * lone || longint'(tail_cycles) > 16 * lone + 8 * rows)
+        fail($sformatf("%s: %0d pair slots and %0d tail cycles for %0d slots in %0d rows", what, pair_slots,
+                       tail_cycles, slots, rows));
+      if (longint'(pair_cycles) > 16 * longint'(pair_slots) || longint'(pair_cycles) < 15 * longint'(pair_slots))
+        fail($sformatf("%s: %0d pair cycles for %0d pair slots", what, pair_cycles, pair_slots));
+    end
+    end_service(SERVICE_SLOTS_CHECK);
+  endtask
+
   // Analyses one case frame at compressed timing and checks its record. The odd pair follows at once.
   int frame_check_index;
   string frame_check_what;
@@ -1056,6 +1097,7 @@ module dms_eye_tb;
       check_record(frame_check_what, frame_check_got, frame_check_want, frame_check_mask);
       if (at - first > ANALYSIS_LIMIT)
         fail($sformatf("%s: analysis took %0d cycles", frame_check_what, at - first));
+      check_slots(frame_check_index, frame_check_what);
       $display("[%0t] %s: %s after %0d cycles", $time, frame_check_what, describe(frame_check_got), at - first);
     end
     wait_core(32);
@@ -1130,6 +1172,7 @@ module dms_eye_tb;
         SERVICE_SETUP: fork setup_service(); join_none
         SERVICE_FRAME_SOURCE: fork source_service(1'b0); join_none
         SERVICE_PLANE_SOURCE: fork source_service(1'b1); join_none
+        SERVICE_SLOTS_CHECK: fork slots_check_service(); join_none
         default: fail("unknown service");
       endcase
     end

@@ -44,6 +44,7 @@
     analysis = at - first;
     check_record("workload", got, expected_mem[0], mask_mem[0]);
     check_record_regs(got, "workload");
+    check_slots(0, "workload");
 
     reg_read(PERF_PAIR_CYCLES, pair_cycles);
     reg_read(PERF_PAIR_SLOTS, pair_slots);
@@ -81,17 +82,19 @@
 
   // CASES
   // Without +all_cases the run takes frames that no other run analyzes, within the time that the runs may
-  // take: no_face, and face_edges, whose second frame resamples the eye band at the frame's far edge from
-  // the face box of the first. The other frames of the cases run with +all_cases.
+  // take: no_face; face_edges, whose second frame resamples the eye band at the frame's far edge from the
+  // face box of the first; and lanes, whose faces lie over PLANE3 and tie with a second face in lanes 1 to 3
+  // of their groups, and whose last frames move the eye patches to other band columns and rows. The other
+  // frames of the cases run with +all_cases.
   task automatic test_cases();
-    string names[$] = '{"no_face", "face_edges"};
-    int first[$] = '{0, 0};
-    int limit[$] = '{1, 2};
+    string names[$] = '{"no_face", "face_edges", "lanes"};
+    int first[$] = '{0, 0, 0};
+    int limit[$] = '{1, 2, 8};
     logic [63:0] got;
     if ($test$plusargs("all_cases")) begin
-      names = '{"face_center", "track", "no_face", "face_edges", "closed_eyes", "glints", "gaze", "one_eye"};
-      first = '{0, 0, 0, 0, 0, 0, 0, 0};
-      limit = '{8, 8, 8, 8, 8, 8, 8, 8};
+      names = '{"face_center", "track", "no_face", "face_edges", "closed_eyes", "glints", "gaze", "one_eye", "lanes"};
+      first = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
+      limit = '{8, 8, 8, 8, 8, 8, 8, 8, 8};
     end
     foreach (names[n]) begin
       start_case(names[n]);
@@ -554,6 +557,7 @@
     get_record("analysis across hresetn", ANALYSIS_LIMIT, got, at);
     check_record("analysis across hresetn", got, expected_mem[0], mask_mem[0]);
     check_record_regs(got, "analysis across hresetn");
+    check_slots(0, "analysis across hresetn");
 
     // hresetn cleared the enable: the next even pair is not analyzed
     reg_expect(CTRL, 0, "enable after hresetn");
@@ -746,6 +750,7 @@
         end
         get_record("analysis with the old table", ANALYSIS_LIMIT, got, at);
         check_record("analysis with the old table", got, expected_mem[0], mask_mem[0]);
+        check_slots(0, "analysis with the old table");
         wait_status(STATUS_IDLE, 1'b1, 1000, "after the analysis");
         table_expect(1'b1, 448, feat1_mem[448], "after the refused write");
         table_write(1'b1, 448, 1'b0, 32'h0000_7FFF, write_resp);
@@ -815,7 +820,7 @@
 
     // eye limit: face_center with every eye stage threshold at -32768, so that the eye pass runs long
     begin
-      longint eye_limit = 420000;
+      longint eye_limit = 250000;
       start_case("face_center");
       for (int s = 0; s < 32; s++) feat1_mem[480 + s] = 64'h8000;
       load_tables();
@@ -849,9 +854,14 @@
     if (!(expected_mem[1][51] | expected_mem[1][52]) || expected_mem[1][50:48] == 7)
       fail("gaze frame 1 cannot tell the two sets apart");
 
+    // The first analysis takes frame 3, whose right pupil wins narrowly over the next candidate, so that an
+    // error in any partial score of the fit moves it. Frame 2 leaves the reset face box, so frame 3 expects
+    // the same record after a reset.
+    if (expected_mem[2][15:0] !== 16'hB044) fail("gaze frame 2 does not leave the reset face box");
+
     // written without commit before the start, committed during the analysis: neither applies to it
     set_write(3, LOW_X);
-    start_pair(0);
+    start_pair(3);
     wait_core(1000);
     set_write(4, LOW_Y);
     ahb_queue.delete();
@@ -865,9 +875,10 @@
     shadow_set[3] = config_mem[3];
     shadow_set[4] = config_mem[4];
     wait_streams();
-    send_pair(0);
+    send_pair(3);
     get_record("set committed before the pair", ANALYSIS_LIMIT, got, at);
-    check_record("set committed before the pair", got, expected_mem[0], mask_mem[0]);
+    check_record("set committed before the pair", got, with_frame(expected_mem[3], 0), mask_mem[3]);
+    check_slots(3, "set committed before the pair");
 
     // the set committed during that analysis applies to the next; the writes behind the commit do not
     send_pair(1);
@@ -877,6 +888,7 @@
     check_value("set committed during the last analysis: gaze", got[50:48], 7);
     record_2 = got;
     check_record_regs(got, "set committed during the last analysis");
+    check_slots(1, "set committed during the last analysis");
 
     // RECORD_LO holds the high word while a new record arrives
     send_short_pair();
