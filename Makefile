@@ -19,7 +19,8 @@ PLACED := $(FLOW)/6_place_detail
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place early check-floorplan check-sram-inputs equiv picture ci-flow \
-        cts clock-report route finish FORCE
+        cts clock-report eco-room route finish scan-shift reset-xcheck reset-xcheck-gates utilization \
+        power-sources handoff signoff FORCE
 
 all: place
 
@@ -135,7 +136,13 @@ $(CLOCK_REPORT): $(FLOW)/7_cts.odb scripts/clock_tree_report.tcl
 	@CLOCK_DEF=$(abspath $(FLOW)/7_cts.def) $(call run_view,scripts/clock_tree_report.tcl,$@) \
 	  ; status=$$?; grep -h "^clock_tree_report" $@; exit $$status
 
-clock-report: $(CLOCK_REPORT)
+# The room for the late changes on the sites' clock leaves is counted as soon
+# as the tree is built.
+eco-room: $(FLOW)/7_cts.odb scripts/eco_room.tcl
+	@ECO_DEF=$(abspath $(FLOW)/7_cts.def) $(call run_view,scripts/eco_room.tcl,$(REPORTS)/eco_room.log) \
+	  ; status=$$?; grep -h "^eco_room" $(REPORTS)/eco_room.log; exit $$status
+
+clock-report: $(CLOCK_REPORT) eco-room
 
 # ROUTING
 $(FLOW)/8_route.key: $(FLOW)/7_cts.odb FORCE
@@ -160,3 +167,73 @@ $(FLOW)/dms_eye.gds: $(FLOW)/9_finish.odb flow/gds_merge.py
 	@grep -h "^gds_merge" $(FLOW)/gds_merge.log
 
 finish: $(FLOW)/dms_eye.gds
+
+# OWN CHECKS
+# The scan shift and the gate-level reset check read the routed netlist, and
+# the scan shift holds it to the chains that the stitch step reported.
+ROUTED := $(FLOW)/9_finish
+CHECKS := $(BUILD)/checks
+
+scan-shift: $(ROUTED).odb
+	@$(sim_gates) python3 scripts/scan_shift.py $(ROUTED).v $(CHECKS)/scan_shift --chains $(REPORTS)/scan_chains.rpt
+
+reset-xcheck:
+	@$(sim_rtl) python3 scripts/reset_xcheck.py $(CHECKS)/reset_xcheck_rtl $(RTL_FILES)
+
+reset-xcheck-gates: $(SYN)/synth.v $(ROUTED).odb
+	@echo "== reset check of the synthesized netlist"
+	@$(sim_gates) python3 scripts/reset_xcheck.py $(CHECKS)/reset_xcheck_synth $(SYN)/synth.v
+	@echo "== reset check of the routed netlist"
+	@$(sim_gates) python3 scripts/reset_xcheck.py $(CHECKS)/reset_xcheck_routed $(ROUTED).v
+
+utilization: $(ROUTED).odb
+	@PLACED_DEF=$(abspath $(ROUTED).def) $(call run_view,scripts/utilization.tcl,$(REPORTS)/utilization.log) \
+	  ; status=$$?; grep -h "^utilization" $(REPORTS)/utilization.log; exit $$status
+
+# POWER FEED POINTS
+# The sign-off's IR drop sources, from the routed TopMetal1 straps.
+power-sources: $(ROUTED).odb scripts/power_sources.py
+	@python3 scripts/power_sources.py $(ROUTED).def signoff/$(TOP).sources.toml
+
+# HAND-OFF VIEWS
+# Timing views and parasitics come from one session per corner, timed with
+# the functional constraints less their driving cells.
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := slow typical fast
+
+handoff: $(FLOW)/dms_eye.gds
+	@mkdir -p $(HANDOFF)
+	@cp $(FLOW)/dms_eye.gds $(HANDOFF)/$(TOP).gds
+	@cp $(ROUTED).v $(HANDOFF)/$(TOP).v
+	@grep -v "^ *set_driving_cell" $(SDC_FUNC) > $(HANDOFF)/views.sdc
+	@for mode in func shift; do \
+	  STAGE_IN=$(abspath $(ROUTED).odb) VIEW_DIR=$(abspath $(HANDOFF)) VIEW_CORNER=slow \
+	  VIEW_SDC=$(abspath constraints/$$mode.sdc) VIEW_SDC_OUT=$(abspath $(HANDOFF))/$(TOP)_$$mode.sdc \
+	  VIEW_WRITE="sdc $$([ $$mode = func ] && echo lef)" \
+	  $(call run_stage,flow/handoff.tcl,$(HANDOFF)/handoff_$$mode.log) || { tail -5 $(HANDOFF)/handoff_$$mode.log; exit 1; }; \
+	  grep -h "^handoff:" $(HANDOFF)/handoff_$$mode.log; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	  STAGE_IN=$(abspath $(ROUTED).odb) VIEW_DIR=$(abspath $(HANDOFF)) VIEW_CORNER=$$corner \
+	  VIEW_SDC=$(abspath $(HANDOFF))/views.sdc VIEW_WRITE=lib \
+	  $(call run_stage,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) || { tail -5 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	  grep -h "^handoff:" $(HANDOFF)/handoff_$$corner.log; \
+	done
+	@python3 scripts/pin_order.py $(ROUTED).def $(HANDOFF)/$(TOP)_pins.csv
+	@rm -f $(HANDOFF)/views.sdc
+	@ls $(HANDOFF)
+
+# SIGN-OFF
+# A clean rebuild to GDS, the sign-off command and the own checks. Every part
+# runs even when an earlier one fails, and any failure fails the target.
+OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-gates clock-report utilization
+
+signoff:
+	rm -rf $(SYN) $(FLOW) $(CHECKS) $(HANDOFF)
+	$(MAKE) finish BUILD=$(BUILD)
+	$(MAKE) power-sources BUILD=$(BUILD)
+	@status=0; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) BUILD=$(BUILD) || status=1; \
+	echo "signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), sign-off command and $(OWN_CHECKS)"; \
+	exit $$status

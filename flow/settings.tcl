@@ -84,7 +84,28 @@ set cap_margin 10
 set setup_margin 0.0
 set max_utilisation 70
 
+# ECO ROOM
+# Sites of the late changes: the clock gate that clocks the site's registers,
+# or the registers by name. Each site gets spare scan flops on its own clock
+# leaves and in its chain, a few spare gates with tied inputs, and a box of
+# whitespace beside it.
+set eco_sites {
+  regfile   gate      u_ahb_regs.u_cg_regfile.u_cell
+  pending   gate      u_core_ctrl.u_cg_pending.u_cell
+  active    gate      u_core_ctrl.u_cg_active.u_cell
+  threshold registers u_cascade.u_sequencer.stage_threshold_q*
+  window    registers u_pupil_gradient.win_q*
+}
+set eco_flops_min 32               ;# new flops per change on existing leaves
+set eco_spare_flops 32             ;# per site, whatever room the leaves leave
+set eco_spare_flop sg13g2_sdfrbp_1
+set eco_spare_gates {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1}
+set eco_tie_cell sg13g2_tielo
+set eco_whitespace 30.0            ;# um, side of the reserved box
+set eco_whitespace_reach 150.0     ;# um from the site's centre
+
 # CLOCK TREE
+set clock_fanout_max 8             ;# the kit's fanout limit holds on clock nets
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
@@ -107,3 +128,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # FINISH
 set rcx_rules $platform/rcx_patterns.rules
+
+# HAND-OFF VIEWS
+set view_libs [dict create \
+  slow    [dict get $corner_libs slow] \
+  typical [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $platform/lib/${sram_master}_typ_1p20V_25C.lib] \
+  fast    [dict get $corner_libs fast]]

@@ -1,4 +1,4 @@
-include = "signoff/dms_eye.limits.toml"
+include = ["signoff/dms_eye.limits.toml", "signoff/dms_eye.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -20,6 +20,21 @@ gds = "$build/flow/dms_eye.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# POWER AND IR DROP
+# The feed points are the crossings of the block's TopMetal1 straps with the
+# chip's TopMetal2 straps, assumed horizontal at 100 um per net with VDD and
+# VSS 50 um apart. scripts/power_sources.py writes them from the routed DEF
+# into the included sources file (make power-sources).
+[power]
+workload = "+test=workload +pupil_lanes=4"
+
+# DECKS
+# The block has about 47,000 cells on a core of 5.1 mm2, where the extra rules run
+# on one core for well over an hour. The main rules still run on every
+# sign-off, and a release of over 10,000 cells leaves the extra ones out too.
+[decks]
+extra_rules = false
 
 [[timing.macro_pin]]
 name = ["u_*.u_macro/A_DOUT*"]
