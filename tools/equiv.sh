@@ -25,6 +25,11 @@ end = text.index(");")
 header = re.sub(r"\bscan_out\s*,\s*|,\s*scan_out\b", "", text[:end])
 body = re.sub(r"\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;", lambda m: f"wire {m.group(1) or ''} scan_out;", text[end:])
 body = re.sub(r"(wire\s*(\[\d+:\d+\])?\s*scan_out\s*;)\s*wire\s*(\[\d+:\d+\])?\s*scan_out\s*;", r"\1", body)
+# Spare cells for later changes have no partner in the RTL and drive nothing
+# but scan inputs, so they leave the netlist.
+body = re.sub(r"\n\s*sg13g2_\w+\s+spare_\w+\s*\(.*?\);", "", body, flags=re.S)
+body = re.sub(r"\.(\w+)\(\s*spare_\w+\s*\)", r".\1(1'b0)", body)
+body = re.sub(r"=\s*spare_\w+\s*;", "= 1'b0;", body)
 open(sys.argv[2], "w").write(header + body)
 PY
 }

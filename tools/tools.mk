@@ -8,6 +8,7 @@ EQUIV_TOOL := eqcheck
 SYNTH_THREADS := 4
 PNR_THREADS := 8
 EQUIV_THREADS := 4
+SIM_THREADS := 4
 
 # SYNTHESIS
 # $(call run_synth,LOG): reads DESIGN_TOP, RTL_FILES, SDC_FILE and SYNTH_DIR from the environment.
@@ -25,3 +26,10 @@ run_view = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash -threads $(PN
 # EQUIVALENCE
 # $(call run_equiv,NETLIST,WORK_DIR): the placed netlist against the RTL.
 run_equiv = EQUIV_THREADS=$(EQUIV_THREADS) bash tools/equiv.sh $(1) $(2)
+
+# SIMULATION
+# The check scripts take the simulator command from SIM. RTL runs with the
+# cells' models as they are; netlists run without their specify blocks, so
+# the check sees logic values only.
+sim_rtl = SIM="$(SIM_TOOL) sim --threads $(SIM_THREADS)"
+sim_gates = SIM="$(SIM_TOOL) sim --threads $(SIM_THREADS) -nospecify"
