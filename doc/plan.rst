@@ -340,6 +340,15 @@ The ten macros cover 10 x 784.48 x 191.34 um = 1.501 mm2.
 With about 0.67 mm2 of cells at 45% utilization the core is about 4.82 mm2, 2,690 x 1,793 um at 1.5:1.
 The outline is measured again at each synthesis and fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit f020906.
+Its synthesis gives 37,174 cells, 782,941 um2 with every flop counted as its scan twin, and the ten macros add 1,501,024 um2.
+At 45% utilization and 1.5:1 that is a core of 5,075,478 um2, 2,759.04 x 1,840.86 um on the track and row grids, in a die of 2,784.00 x 1,863.54 um (5,188,095 um2).
+The floorplan now uses this outline as fixed.
+From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+
 Pins per edge
 ~~~~~~~~~~~~~
 

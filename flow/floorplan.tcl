@@ -49,6 +49,9 @@ if {$core_w < $width_floor} {
   puts "floorplan: core width [format %.1f $core_w] um is below what the macro rows need; using [format %.1f $width_floor] um"
   set core_w $width_floor
 }
+if {[info exists core_width_frozen]} {
+  set core_w $core_width_frozen
+}
 set core_w [snap $core_w $track_pitch_x]
 set row_height [um [[[lindex [$db getLibs] 0] findSite $site] getHeight]]
 set core_h [snap [expr {$core_w / $core_aspect}] $row_height]

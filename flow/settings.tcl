@@ -19,6 +19,9 @@ set thread_count 8
 # FLOORPLAN
 set core_utilisation 0.45
 set core_aspect 1.5                ;# width over height
+# The outline was fixed at RTL freeze from the synthesised cells with scan
+# flops (782,941 um2) and the ten macros (1,501,024 um2) at 45%: 5,075,478 um2.
+set core_width_frozen 2759.04
 set die_margin_x 12.48
 set die_margin_y 11.34
 set west_channel 80.0
