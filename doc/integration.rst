@@ -24,9 +24,9 @@ Views
    * - netlist
      - dms_eye.v (routed, scan stitched)
    * - parasitics
-     - dms_eye_<corner>.spef
+     - dms_eye_<corner>.spef, one extraction (the platform has a single set of extraction rules), so the three files are equal
    * - constraints
-     - constraints/func.sdc and constraints/shift.sdc
+     - dms_eye_func.sdc and dms_eye_shift.sdc, written from constraints/func.sdc and constraints/shift.sdc
    * - pin order
      - dms_eye_pins.csv (port, edge, layer, position)
 
@@ -58,7 +58,7 @@ Power
 -----
 
 - The supply pins are the block's vertical TopMetal1 straps of VDD and VSS. TopMetal2 belongs to the chip and is not used inside the block.
-- The chip's TopMetal2 straps are expected to run horizontally across the block and to connect to every TopMetal1 strap they cross. The static IR drop figure of the block assumes feed points at those crossings, with a TopMetal2 pitch of 100 um per net.
+- The chip's TopMetal2 straps are expected to run horizontally across the block and to connect to every TopMetal1 strap they cross. The static IR drop figure of the block assumes feed points at those crossings, with a TopMetal2 pitch of 100 um per net: VDD rows at y = 50 + 100 k um and VSS rows 50 um above them, in block coordinates. scripts/power_sources.py writes those points from the routed DEF into signoff/dms_eye.sources.toml.
 - The block's share of the static drop is 3% per rail. The chip's own drop down to the feed points comes on top and must be budgeted at chip level.
 - The SRAM array supply (VDDARRAY) is joined to VDD inside the block.
 
