@@ -226,6 +226,8 @@ handoff: $(FLOW)/dms_eye.gds
 # SIGN-OFF
 # A clean rebuild to GDS, the sign-off command and the own checks. Every part
 # runs even when an earlier one fails, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-gates clock-report utilization
 
 signoff:
@@ -233,7 +235,7 @@ signoff:
 	$(MAKE) finish BUILD=$(BUILD)
 	$(MAKE) power-sources BUILD=$(BUILD)
 	@status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) BUILD=$(BUILD) || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), sign-off command and $(OWN_CHECKS)"; \
 	exit $$status
