@@ -48,3 +48,13 @@ Hold before the clock tree is with ideal clocks and is closed by the delay cells
      - router 0
      - 37,174
      - r03_sram_mask.rst
+   * - r04
+     - d33393e
+     - whole sign-off (make signoff), SIGNOFF PASS
+     - +0.90 (sign-off, slow)
+     - 0
+     - +0.016 (sign-off, fast)
+     - 0
+     - router 0, DRC 0
+     - 37,164 (sign-off count)
+     - r04_signoff_base.rst

@@ -1,0 +1,19 @@
+name,figure,value
+dms_eye,bench_analysis_cycles,2.02222e+06
+dms_eye,bench_feature_cycles,16
+dms_eye,bench_fit_cycles,6166
+dms_eye,bench_tail_cycles,2894
+dms_eye,bench_turn_cycles,6204
+dms_eye,cell_area_um2,893623
+dms_eye,core_area_um2,5.07901e+06
+dms_eye,die_area_um2,5.1881e+06
+dms_eye,excepted_endpoints,1210
+dms_eye,exceptions,18
+dms_eye,hold_slack_ns,0.015573
+dms_eye,max_delays_ns,58.695
+dms_eye,period_ns,8.695
+dms_eye,power_mw,32.0095
+dms_eye,setup_slack_ns,0.903867
+dms_eye,synth_cells,37164
+dms_eye,timed_endpoints,39619
+dms_eye,wire_length_um,2.95113e+06
