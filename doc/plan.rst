@@ -362,13 +362,13 @@ Pins per edge
      - two ISP streams (16 + 4 each)
      - 40
    * - south
-     - result (66), AHB-Lite (91), irq, hclk, hresetn
-     - 160
+     - result (66), AHB-Lite (90), irq, hclk, hresetn
+     - 159
    * - east
      - clk_core and rst_core_n at the north end, scan_en, test_mode, scan_in[7:0], scan_out[7:0] in the south half
      - 20
 
-At the 0.48 um track pitch the south edge holds 160 pins in under 100 um of its 2,700 um.
+At the 0.48 um track pitch the south edge holds its 159 pins in under 100 um of its 2,784 um.
 
 Floorplan
 ---------
