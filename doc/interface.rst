@@ -116,12 +116,19 @@ tready is high whenever rst_core_n is high and the core is out of reset, so beat
 Frame format, pairing, parity and stream errors are given in the specification (doc/plan.rst, Frame timing and analysis phases).
 Beats outside a paired frame, and all beats of odd or dropped frames, are accepted and discarded.
 
+Framing is checked on each stream alone.
+After a stream error the stream's beats are discarded until its next tuser, and only the first beat after a completed frame counts as an error.
+A tuser inside a frame is one error and also starts a frame.
+The frame counter advances at the first start of frame of every pair, including one whose partner never comes, and the pair takes the value before the increment.
+A second start on the same stream while the pairing window is open is a pairing error and opens a new pair.
+STREAM_ERRORS adds one for every stream error and every pairing error; a time-out is not counted there.
+
 Result port
 -----------
 
 res_data is valid while res_valid is high and is taken when res_ready is also high.
 The queue holds two records, and res_valid stays high while it is not empty.
-A record that finds both entries full is dropped, counted in RECORDS_DROPPED and reported by IRQ_STATUS bit 2.
+A record that finds both entries full is dropped, counted in RECORDS_DROPPED and reported by IRQ_STATUS bit 2, even if an entry leaves in the same cycle.
 
 Result record
 ~~~~~~~~~~~~~
@@ -191,7 +198,8 @@ Any other size ends with an ERROR response.
 A transfer is taken when hsel, hready and htrans[1] are high.
 Register accesses complete with no wait state.
 Accesses to core space (0x0100 to 0x2FFF) cross to clk_core and complete with wait states, OKAY or ERROR.
-Addresses not listed read as zero and ignore writes.
+Addresses not listed read as zero and ignore writes, in core space too (0x0124 to 0x0FFF).
+An address that is not word-aligned ends with ERROR, as a wrong size does.
 Writes to read-only registers are ignored.
 
 Registers
@@ -277,6 +285,7 @@ Registers
      - bits 63:32 held by the last RECORD_LO read
 
 IRQ_STATUS bits are set by the events and cleared by writing ones.
+Bit 1 is set by a record with stream_error or stream_timeout; the budget flag alone does not set it.
 irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 
 Core registers
@@ -284,6 +293,8 @@ Core registers
 
 Core registers are read through the handshake at any time the core is out of reset.
 Each holds its figure for the last completed analysis, except the three event counters, which count since the core's reset.
+The performance counters are 22 bits wide (16 for PERF_FIT_CYCLES) and the event counters 24 bits, wrapping; the bits above read 0, and writes are ignored.
+PERF_ANALYSIS_CYCLES counts from the start-of-frame pulse, two cycles after the first beat at the pins, to the cycle before the record enters the queue.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +402,8 @@ Writing COMMIT sends the written set to the core, which keeps it as the committe
 Each analysis loads the committed set at its start, so a half-written set is never used and a set committed during an analysis applies from the next one.
 While a commit is in flight (STATUS bit 3), accesses to COMMIT and to the set's registers wait with hreadyout low until it completes.
 CTRL.enable is not part of the set and reaches the core through a synchronizer.
+A COMMIT write while the core is not ready (STATUS bit 1 clear) ends with ERROR, and a COMMIT write with bit 0 clear does nothing.
+The set is copied into a hold register when COMMIT is written, so an hresetn during a commit cannot send a mixed set.
 
 Records and status in hclk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,6 +411,8 @@ Records and status in hclk
 Each new record crosses to hclk, where it replaces RECORD_LO/HI, sets STATUS bit 2 and sets IRQ_STATUS bit 0 (bit 1 too for a record with any error flag).
 A RECORD_LO read copies the high word into a hold register that RECORD_HI returns, so the two reads give one record even when a new one arrives between them.
 STATUS bit 0 (idle) and bit 1 (core ready) come from the core through synchronizers.
+With CTRL.enable clear, STATUS.idle is set only once the core is idle and has seen the enable low, so a table access made after it reads 1 is served.
+Core registers and table words read back 4 clk_core cycles after the core takes the request, plus the synchronizer delays in both directions, about 10 to 12 hclk cycles of wait states in all.
 
 Where requests meet
 -------------------
