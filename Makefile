@@ -239,3 +239,67 @@ signoff:
 	$(MAKE) -k $(OWN_CHECKS) BUILD=$(BUILD) || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), sign-off command and $(OWN_CHECKS)"; \
 	exit $$status
+
+# LATE CHANGE: GLINT MASKING
+# The frozen RTL and testbench stay as they are. Their patched copies are
+# synthesised for the equivalence check only, and the routed block is changed
+# by flow/eco_glint.tcl.
+GLINT := $(BUILD)/eco_glint
+GLINT_SRC := $(GLINT)/src
+GLINT_RTL := $(patsubst rtl/%,$(GLINT_SRC)/rtl/%,$(RTL_FILES))
+GLINT_FLOW := $(GLINT)/flow
+
+.PHONY: eco-glint-design eco-glint-synth eco-glint eco-glint-equiv eco-glint-signoff
+
+$(GLINT)/src.key: FORCE
+	$(call key,$(RTL_FILES) $(wildcard tb/*) eco/glint/rtl.patch eco/glint/tb.patch $(DESIGN_JSON))
+
+$(GLINT)/design.json: $(GLINT)/src.key
+	@rm -rf $(GLINT_SRC)
+	@mkdir -p $(GLINT_SRC)
+	@cp -r rtl tb $(GLINT_SRC)/
+	@patch -s -d $(GLINT_SRC) -p1 < eco/glint/rtl.patch
+	@patch -s -d $(GLINT_SRC) -p1 < eco/glint/tb.patch
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); src = sys.argv[2]; \
+	  move = lambda p: src + "/" + p if p.split("/")[0] in ("rtl", "tb") else p; \
+	  d["files"] = [move(p) for p in d["files"]]; \
+	  d["bench"]["files"] = [move(p) for p in d["bench"]["files"]]; \
+	  d["bench"]["inc"] = [move(p) for p in d["bench"]["inc"]]; \
+	  json.dump(d, sys.stdout, indent=2)' $(DESIGN_JSON) $(GLINT_SRC) > $@
+	@echo "== glint sources patched in $(GLINT_SRC)"
+
+eco-glint-design: $(GLINT)/design.json
+
+$(GLINT)/synth/synth.v: $(GLINT)/design.json $(SDC_FUNC) tools/synth.tcl tools/tools.mk flow/settings.tcl
+	@echo "== synthesis of the glint revision"
+	@mkdir -p $(GLINT)/synth
+	@DESIGN_TOP=$(TOP) RTL_FILES="$(abspath $(GLINT_RTL))" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(abspath $(GLINT)/synth) \
+	  $(call run_synth,$(GLINT)/synth/synth.log) || { tail -20 $(GLINT)/synth/synth.log; rm -f $@; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(GLINT)/synth/synth.log
+
+eco-glint-synth: $(GLINT)/synth/synth.v
+
+# The change reads the base routed block and the register record of the
+# patched synthesis, which names the registers that the spare flops become.
+$(GLINT_FLOW)/eco_glint.odb: $(FLOW)/9_finish.odb $(GLINT)/synth/synth.v flow/eco_glint.tcl $(FLOW_COMMON)
+	@mkdir -p $(GLINT_FLOW)
+	@echo "== flow/eco_glint.tcl"
+	@STAGE_IN=$(abspath $(FLOW)/9_finish.odb) STAGE_OUT=$(abspath $@) ECO_REGISTERS=$(abspath $(GLINT)/synth/registers.tsv) \
+	  $(call run_stage,flow/eco_glint.tcl,$(GLINT_FLOW)/eco_glint.log) \
+	  || { grep -h "STAGE FAIL\|ERROR\|Error" $(GLINT_FLOW)/eco_glint.log | tail -5; rm -f $@; exit 1; }
+	@grep -h "^eco_glint:\|STAGE DONE" $(GLINT_FLOW)/eco_glint.log
+
+$(GLINT_FLOW)/dms_eye.gds: $(GLINT_FLOW)/eco_glint.odb flow/gds_merge.py
+	@echo "== GDS merge of the glint revision"
+	@GDS_DEF=$(abspath $(GLINT_FLOW)/eco_glint.def) GDS_OUT=$(abspath $@) \
+	  klayout -zz -r flow/gds_merge.py > $(GLINT_FLOW)/gds_merge.log 2>&1 || { tail -5 $(GLINT_FLOW)/gds_merge.log; exit 1; }
+	@grep -h "^gds_merge" $(GLINT_FLOW)/gds_merge.log
+
+eco-glint: $(GLINT_FLOW)/dms_eye.gds
+
+eco-glint-equiv: $(GLINT_FLOW)/eco_glint.odb
+	@RTL_FILES="$(abspath $(GLINT_RTL))" SYNTH_DIR=$(abspath $(GLINT)/synth) \
+	  $(call run_equiv,$(abspath $(GLINT_FLOW)/eco_glint.v),$(abspath $(GLINT)/equiv))
+
+eco-glint-signoff: eco-glint
+	signoff run signoff/dms_eye_glint.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)

@@ -20,6 +20,7 @@ RESET_FACE_BOX = (68, 48)
 RESET_BUDGETS = (2_000_000, 3_400_000, 3_780_000)
 RESET_GAZE_X = 0x000600FA
 RESET_GAZE_Y = 0
+RESET_GLINT = 255
 
 # Block order of the LBP code, bit 7 first
 LBP_BLOCKS = ((0, 0), (0, 1), (0, 2), (1, 2), (2, 2), (2, 1), (2, 0), (1, 0))
@@ -330,13 +331,28 @@ def normalize(gx, gy):
     return gx << -s, gy << -s
 
 
-def normalized_gradients(band, ex, ey):
+def glint_windows(band, ex, ey, threshold):
+    """True where the gradient's 3x3 window, clamped to the band, holds a pixel above the threshold."""
+    i = np.arange(16)[:, None]
+    j = np.arange(24)[None, :]
+    glint = np.zeros((16, 24), dtype=bool)
+    for di in (-1, 0, 1):
+        for dj in (-1, 0, 1):
+            yy = np.clip(ey + i + di, 0, BAND_H - 1)
+            xx = np.clip(ex + j + dj, 0, BAND_W - 1)
+            glint |= band[yy, xx] > threshold
+    return glint
+
+
+def normalized_gradients(band, ex, ey, glint_threshold=RESET_GLINT):
     gx, gy = sobel(band, ex, ey)
+    glint = glint_windows(band, ex, ey, glint_threshold)
     gxn = np.zeros((16, 24), dtype=np.int64)
     gyn = np.zeros((16, 24), dtype=np.int64)
     for i in range(16):
         for j in range(24):
-            gxn[i, j], gyn[i, j] = normalize(int(gx[i, j]), int(gy[i, j]))
+            if not glint[i, j]:
+                gxn[i, j], gyn[i, j] = normalize(int(gx[i, j]), int(gy[i, j]))
     return gx, gy, gxn, gyn
 
 
@@ -408,8 +424,8 @@ def candidate_scores_by_lanes(gxn, gyn, lanes):
     return scores
 
 
-def pupil_fit(band, ex, ey):
-    gx, gy, gxn, gyn = normalized_gradients(band, ex, ey)
+def pupil_fit(band, ex, ey, glint_threshold=RESET_GLINT):
+    gx, gy, gxn, gyn = normalized_gradients(band, ex, ey, glint_threshold)
     profile, upper, lower, open_rows = openness(gyn)
     scores = candidate_scores(gxn, gyn)
     k = max(range(64), key=lambda n: (scores[n], -n))
@@ -494,10 +510,13 @@ class Config:
         self.gaze_x = words[3] & 0xFFFFFF
         self.gaze_y = words[4] & 0xFF
         self.frames = words[5]
+        # Bit 8 of word 6 marks a GLINT_THRESHOLD setting in bits 7:0; without it the reset value holds.
+        self.glint_threshold = words[6] & 0xFF if words[6] & 0x100 else RESET_GLINT
 
     @staticmethod
-    def words(frames, budgets=RESET_BUDGETS, gaze_x=RESET_GAZE_X, gaze_y=RESET_GAZE_Y):
-        return [budgets[0], budgets[1], budgets[2], gaze_x, gaze_y, frames, 0, 0]
+    def words(frames, budgets=RESET_BUDGETS, gaze_x=RESET_GAZE_X, gaze_y=RESET_GAZE_Y, glint_threshold=None):
+        glint = 0 if glint_threshold is None else 0x100 | glint_threshold
+        return [budgets[0], budgets[1], budgets[2], gaze_x, gaze_y, frames, glint, 0]
 
 
 def budget_outcome(config, face_slots, eye_slots):
@@ -561,7 +580,7 @@ def analyze(feat0, feat1, config, plane_beats, frame_beats, last_box, frame_numb
         for side, best in enumerate(best_eyes):
             if best is None:
                 continue
-            fit = pupil_fit(band, best[0], best[1])
+            fit = pupil_fit(band, best[0], best[1], config.glint_threshold)
             eyes[side] = fit
             prefix = ("left", "right")[side]
             fields[prefix + "_pupil_x"] = fit["pupil_x"]

@@ -608,6 +608,19 @@ def build_cases(root, tables, pass_tables):
                          scene_frames([Scene([face], 901)]))
     expect(results[0]["budget"] == "cut", "pass_all is not cut by the face limit")
 
+    glint_mask_case(root, tables)
+
+
+def glint_mask_case(root, tables):
+    """Lens glints beside both pupils, masked at a threshold of 200, which moves the eyelid rows."""
+    face = Face(*model.RESET_FACE_BOX, pupils=((-1.5, 0.5),) * 2, glints=EDGE_GLINTS)
+    frames = scene_frames([Scene([face], 1201)])
+    plain, _, _ = run_case(tables, model.Config.words(1), frames)
+    results = write_case(root, "glint_mask", tables, model.Config.words(1, glint_threshold=200), frames)
+    expect_face(results[0], face)
+    expect_eyes(results[0], 1, 1)
+    expect(results[0]["record"] != plain[0]["record"], "glint_mask: the record does not change with the threshold")
+
 
 def gaze_case(tables):
     """Eight frames, one per region, with boundaries set between the measured offsets."""
