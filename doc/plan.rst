@@ -441,6 +441,11 @@ Each new register needs three copies (written, committed in the core, active for
 Room for 32 flops per change is therefore reserved: spare scan flops on the clock leaves of the hclk register file, of the core's pending and active configuration registers, of the threshold register and of the ``pupil_gradient`` window, with whitespace and spare gates beside each site.
 The register map reserves GLINT_THRESHOLD and EYE_BIAS, which read as zero in the base revision.
 
+The glint revision is built.
+Its RTL and testbench changes are patches in eco/glint/, which make applies to a copy, and flow/eco_glint.tcl changes the routed base database.
+The pending copy of GLINT_THRESHOLD loads straight from the written copy when a commit lands, so the change takes 24 flops for its three copies and three more in pupil_gradient to carry the marks of the two older window columns and the suppression.
+All 27 are spare flops reused in place, and 116 gates are added.
+
 Verification
 ------------
 
