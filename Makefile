@@ -237,7 +237,9 @@ signoff:
 	@status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) BUILD=$(BUILD) || status=1; \
-	echo "signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), sign-off command and $(OWN_CHECKS)"; \
+	$(MAKE) eco-glint-signoff BUILD=$(BUILD) || status=1; \
+	$(MAKE) eco-glint-checks BUILD=$(BUILD) || status=1; \
+	echo "signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), sign-off command and $(OWN_CHECKS), for the base and glint revisions"; \
 	exit $$status
 
 # LATE CHANGE: GLINT MASKING
@@ -249,7 +251,7 @@ GLINT_SRC := $(GLINT)/src
 GLINT_RTL := $(patsubst rtl/%,$(GLINT_SRC)/rtl/%,$(RTL_FILES))
 GLINT_FLOW := $(GLINT)/flow
 
-.PHONY: eco-glint-design eco-glint-synth eco-glint eco-glint-equiv eco-glint-signoff
+.PHONY: eco-glint-design eco-glint-synth eco-glint eco-glint-equiv eco-glint-signoff eco-glint-checks
 
 $(GLINT)/src.key: FORCE
 	$(call key,$(RTL_FILES) $(wildcard tb/*) eco/glint/rtl.patch eco/glint/tb.patch $(DESIGN_JSON))
@@ -303,3 +305,10 @@ eco-glint-equiv: $(GLINT_FLOW)/eco_glint.odb
 
 eco-glint-signoff: eco-glint
 	signoff run signoff/dms_eye_glint.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
+
+# The chains keep their order, and the reused spares are renamed, so the shift
+# takes the chain lengths from the netlist itself.
+eco-glint-checks: $(GLINT_FLOW)/eco_glint.odb
+	@$(sim_gates) python3 scripts/scan_shift.py $(GLINT_FLOW)/eco_glint.v $(GLINT)/checks/scan_shift
+	@$(sim_rtl) python3 scripts/reset_xcheck.py $(GLINT)/checks/reset_xcheck_rtl $(GLINT_RTL)
+	@$(sim_gates) python3 scripts/reset_xcheck.py $(GLINT)/checks/reset_xcheck_routed $(GLINT_FLOW)/eco_glint.v
