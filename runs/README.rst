@@ -58,3 +58,13 @@ Hold before the clock tree is with ideal clocks and is closed by the delay cells
      - router 0, DRC 0
      - 37,164 (sign-off count)
      - r04_signoff_base.rst
+   * - r05
+     - cdde1df
+     - glint revision: ECO on the r04 database, whole sign-off, SIGNOFF PASS
+     - +0.90 (sign-off, slow)
+     - 0
+     - +0.016 (sign-off, fast)
+     - 0
+     - router 0, DRC 0
+     - 37,520 (patched RTL, sign-off count)
+     - r05_eco_glint.rst
