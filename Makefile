@@ -239,7 +239,9 @@ signoff:
 	$(MAKE) -k $(OWN_CHECKS) BUILD=$(BUILD) || status=1; \
 	$(MAKE) eco-glint-signoff BUILD=$(BUILD) || status=1; \
 	$(MAKE) eco-glint-checks BUILD=$(BUILD) || status=1; \
-	echo "signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), sign-off command and $(OWN_CHECKS), for the base and glint revisions"; \
+	$(MAKE) eco-bias-signoff BUILD=$(BUILD) || status=1; \
+	$(MAKE) eco-bias-checks BUILD=$(BUILD) || status=1; \
+	echo "signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), sign-off command and $(OWN_CHECKS), for the base, glint and bias revisions"; \
 	exit $$status
 
 # LATE CHANGE: GLINT MASKING
@@ -312,3 +314,75 @@ eco-glint-checks: $(GLINT_FLOW)/eco_glint.odb
 	@$(sim_gates) python3 scripts/scan_shift.py $(GLINT_FLOW)/eco_glint.v $(GLINT)/checks/scan_shift
 	@$(sim_rtl) python3 scripts/reset_xcheck.py $(GLINT)/checks/reset_xcheck_rtl $(GLINT_RTL)
 	@$(sim_gates) python3 scripts/reset_xcheck.py $(GLINT)/checks/reset_xcheck_routed $(GLINT_FLOW)/eco_glint.v
+
+# LATE CHANGE: EYE-CASCADE BIAS
+# The bias is applied on top of the glint revision: its sources are the
+# glint-patched copies with the bias patches added, and flow/eco_bias.tcl
+# changes the routed glint block.
+BIAS := $(BUILD)/eco_bias
+BIAS_SRC := $(BIAS)/src
+BIAS_RTL := $(patsubst rtl/%,$(BIAS_SRC)/rtl/%,$(RTL_FILES))
+BIAS_FLOW := $(BIAS)/flow
+
+.PHONY: eco-bias-design eco-bias-synth eco-bias eco-bias-equiv eco-bias-signoff eco-bias-checks
+
+$(BIAS)/src.key: FORCE
+	$(call key,$(RTL_FILES) $(wildcard tb/*) eco/glint/rtl.patch eco/glint/tb.patch eco/bias/rtl.patch eco/bias/tb.patch $(DESIGN_JSON))
+
+$(BIAS)/design.json: $(BIAS)/src.key
+	@rm -rf $(BIAS_SRC)
+	@mkdir -p $(BIAS_SRC)
+	@cp -r rtl tb $(BIAS_SRC)/
+	@patch -s -d $(BIAS_SRC) -p1 < eco/glint/rtl.patch
+	@patch -s -d $(BIAS_SRC) -p1 < eco/glint/tb.patch
+	@patch -s -d $(BIAS_SRC) -p1 < eco/bias/rtl.patch
+	@patch -s -d $(BIAS_SRC) -p1 < eco/bias/tb.patch
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); src = sys.argv[2]; \
+	  move = lambda p: src + "/" + p if p.split("/")[0] in ("rtl", "tb") else p; \
+	  d["files"] = [move(p) for p in d["files"]]; \
+	  d["bench"]["files"] = [move(p) for p in d["bench"]["files"]]; \
+	  d["bench"]["inc"] = [move(p) for p in d["bench"]["inc"]]; \
+	  json.dump(d, sys.stdout, indent=2)' $(DESIGN_JSON) $(BIAS_SRC) > $@
+	@echo "== bias sources patched in $(BIAS_SRC)"
+
+eco-bias-design: $(BIAS)/design.json
+
+$(BIAS)/synth/synth.v: $(BIAS)/design.json $(SDC_FUNC) tools/synth.tcl tools/tools.mk flow/settings.tcl
+	@echo "== synthesis of the bias revision"
+	@mkdir -p $(BIAS)/synth
+	@DESIGN_TOP=$(TOP) RTL_FILES="$(abspath $(BIAS_RTL))" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(abspath $(BIAS)/synth) \
+	  $(call run_synth,$(BIAS)/synth/synth.log) || { tail -20 $(BIAS)/synth/synth.log; rm -f $@; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(BIAS)/synth/synth.log
+
+eco-bias-synth: $(BIAS)/synth/synth.v
+
+# The change reads the routed glint block and the register record of the
+# patched synthesis, which names the registers that the spare flops become.
+$(BIAS_FLOW)/eco_bias.odb: $(GLINT_FLOW)/eco_glint.odb $(BIAS)/synth/synth.v flow/eco_bias.tcl $(FLOW_COMMON)
+	@mkdir -p $(BIAS_FLOW)
+	@echo "== flow/eco_bias.tcl"
+	@STAGE_IN=$(abspath $(GLINT_FLOW)/eco_glint.odb) STAGE_OUT=$(abspath $@) ECO_REGISTERS=$(abspath $(BIAS)/synth/registers.tsv) \
+	  $(call run_stage,flow/eco_bias.tcl,$(BIAS_FLOW)/eco_bias.log) \
+	  || { grep -h "STAGE FAIL\|ERROR\|Error" $(BIAS_FLOW)/eco_bias.log | tail -5; rm -f $@; exit 1; }
+	@grep -h "^eco_bias:\|STAGE DONE" $(BIAS_FLOW)/eco_bias.log
+
+$(BIAS_FLOW)/dms_eye.gds: $(BIAS_FLOW)/eco_bias.odb flow/gds_merge.py
+	@echo "== GDS merge of the bias revision"
+	@GDS_DEF=$(abspath $(BIAS_FLOW)/eco_bias.def) GDS_OUT=$(abspath $@) \
+	  klayout -zz -r flow/gds_merge.py > $(BIAS_FLOW)/gds_merge.log 2>&1 || { tail -5 $(BIAS_FLOW)/gds_merge.log; exit 1; }
+	@grep -h "^gds_merge" $(BIAS_FLOW)/gds_merge.log
+
+eco-bias: $(BIAS_FLOW)/dms_eye.gds
+
+eco-bias-equiv: $(BIAS_FLOW)/eco_bias.odb
+	@RTL_FILES="$(abspath $(BIAS_RTL))" SYNTH_DIR=$(abspath $(BIAS)/synth) \
+	  $(call run_equiv,$(abspath $(BIAS_FLOW)/eco_bias.v),$(abspath $(BIAS)/equiv))
+
+eco-bias-signoff: eco-bias
+	signoff run signoff/dms_eye_bias.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
+
+eco-bias-checks: $(BIAS_FLOW)/eco_bias.odb
+	@$(sim_gates) python3 scripts/scan_shift.py $(BIAS_FLOW)/eco_bias.v $(BIAS)/checks/scan_shift
+	@$(sim_rtl) python3 scripts/reset_xcheck.py $(BIAS)/checks/reset_xcheck_rtl $(BIAS_RTL)
+	@$(sim_gates) python3 scripts/reset_xcheck.py $(BIAS)/checks/reset_xcheck_routed $(BIAS_FLOW)/eco_bias.v
+

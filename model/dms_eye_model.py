@@ -21,6 +21,7 @@ RESET_BUDGETS = (2_000_000, 3_400_000, 3_780_000)
 RESET_GAZE_X = 0x000600FA
 RESET_GAZE_Y = 0
 RESET_GLINT = 255
+RESET_EYE_BIAS = 0
 
 # Block order of the LBP code, bit 7 first
 LBP_BLOCKS = ((0, 0), (0, 1), (0, 2), (1, 2), (2, 2), (2, 1), (2, 0), (1, 0))
@@ -46,6 +47,10 @@ def sign_extend(value, bits):
 
 def wrap16(value):
     return ((value + 0x8000) & 0xFFFF) - 0x8000
+
+
+def saturate16(value):
+    return min(max(value, -0x8000), 0x7FFF)
 
 
 # HEX FILES
@@ -225,7 +230,7 @@ def lbp_codes(table, feature, rows, cols):
     return code
 
 
-def run_cascade(table, cascade, rows, cols, enabled):
+def run_cascade(table, cascade, rows, cols, enabled, bias=0):
     """Evaluate every window (rows x cols) of one pass.
 
     Early exit only saves slots: a window's result does not depend on it, so all
@@ -239,7 +244,7 @@ def run_cascade(table, cascade, rows, cols, enabled):
         leaf = np.where(feature.mask[code], feature.leaf1, feature.leaf0)
         stage_sum = ((stage_sum + leaf + 0x8000) & 0xFFFF) - 0x8000
         if cascade.stage_end[f]:
-            threshold = cascade.thresholds[stage]
+            threshold = saturate16(cascade.thresholds[stage] + bias)
             active_before = active.copy()
             active = active & (stage_sum >= threshold)
             stages.append({"feature": f, "threshold": threshold, "sum": stage_sum.copy(),
@@ -512,11 +517,15 @@ class Config:
         self.frames = words[5]
         # Bit 8 of word 6 marks a GLINT_THRESHOLD setting in bits 7:0; without it the reset value holds.
         self.glint_threshold = words[6] & 0xFF if words[6] & 0x100 else RESET_GLINT
+        # Bit 8 of word 7 marks an EYE_BIAS setting, signed in bits 7:0.
+        self.eye_bias = sign_extend(words[7], 8) if words[7] & 0x100 else RESET_EYE_BIAS
 
     @staticmethod
-    def words(frames, budgets=RESET_BUDGETS, gaze_x=RESET_GAZE_X, gaze_y=RESET_GAZE_Y, glint_threshold=None):
+    def words(frames, budgets=RESET_BUDGETS, gaze_x=RESET_GAZE_X, gaze_y=RESET_GAZE_Y, glint_threshold=None,
+              eye_bias=None):
         glint = 0 if glint_threshold is None else 0x100 | glint_threshold
-        return [budgets[0], budgets[1], budgets[2], gaze_x, gaze_y, frames, glint, 0]
+        bias = 0 if eye_bias is None else 0x100 | (eye_bias & 0xFF)
+        return [budgets[0], budgets[1], budgets[2], gaze_x, gaze_y, frames, glint, bias]
 
 
 def budget_outcome(config, face_slots, eye_slots):
@@ -567,7 +576,7 @@ def analyze(feat0, feat1, config, plane_beats, frame_beats, last_box, frame_numb
         eye_table = integral(band)
         eye_rows, eye_cols = EYE_Y_MAX + 1, EYE_X_MAX + 1
         eye_enabled = eye_box_windows(current_box, last_box)
-        eye = run_cascade(eye_table, eye_cascade, eye_rows, eye_cols, eye_enabled)
+        eye = run_cascade(eye_table, eye_cascade, eye_rows, eye_cols, eye_enabled, config.eye_bias)
         eye_groups = group_exits(eye, eye_enabled, eye_cols)
         eye_slots = sum(group["slots"] for group in eye_groups)
         columns = np.arange(eye_cols)[None, :]

@@ -609,6 +609,7 @@ def build_cases(root, tables, pass_tables):
     expect(results[0]["budget"] == "cut", "pass_all is not cut by the face limit")
 
     glint_mask_case(root, tables)
+    eye_bias_case(root, tables)
 
 
 def glint_mask_case(root, tables):
@@ -620,6 +621,17 @@ def glint_mask_case(root, tables):
     expect_face(results[0], face)
     expect_eyes(results[0], 1, 1)
     expect(results[0]["record"] != plain[0]["record"], "glint_mask: the record does not change with the threshold")
+
+
+def eye_bias_case(root, tables):
+    """Open eyes that the eye cascade finds at bias 0 and rejects at a bias of 24."""
+    face = Face(*model.RESET_FACE_BOX, pupils=((1.0, 0.5),) * 2)
+    frames = scene_frames([Scene([face], 1301)])
+    plain, _, _ = run_case(tables, model.Config.words(1), frames)
+    expect_eyes(plain[0], 1, 1)
+    results = write_case(root, "eye_bias", tables, model.Config.words(1, eye_bias=24), frames)
+    expect_face(results[0], face)
+    expect(results[0]["record"] != plain[0]["record"], "eye_bias: the record does not change with the bias")
 
 
 def gaze_case(tables):

@@ -1,0 +1,69 @@
+diff -ruN a/tb/dms_eye_tb.sv b/tb/dms_eye_tb.sv
+--- a/tb/dms_eye_tb.sv	2026-12-21 11:16:58.616670671 +0000
++++ b/tb/dms_eye_tb.sv	2026-12-21 11:17:15.370922678 +0000
+@@ -784,9 +784,10 @@
+     commit();
+   endtask
+ 
+-  // Bit 8 of config word 6 marks a glint threshold; without it the reset value is written.
++  // Bit 8 of config words 6 and 7 marks a glint threshold and an eye bias; without it the reset value is written.
+   task automatic case_config();
+     reg_write(GLINT_THRESHOLD, config_mem[6][8] ? {24'd0, config_mem[6][7:0]} : 32'hFF);
++    reg_write(EYE_BIAS, config_mem[7][8] ? {24'd0, config_mem[7][7:0]} : 32'h0);
+     write_config(config_mem[0], config_mem[1], config_mem[2], config_mem[3], config_mem[4]);
+   endtask
+ 
+diff -ruN a/tb/dms_eye_tests.svh b/tb/dms_eye_tests.svh
+--- a/tb/dms_eye_tests.svh	2026-12-21 11:16:58.619545924 +0000
++++ b/tb/dms_eye_tests.svh	2026-12-21 11:17:15.371464736 +0000
+@@ -87,15 +87,15 @@
+   // of their groups, and whose last frames move the eye patches to other band columns and rows. The other
+   // frames of the cases run with +all_cases.
+   task automatic test_cases();
+-    string names[$] = '{"no_face", "face_edges", "glint_mask", "lanes"};
+-    int first[$] = '{0, 0, 0, 0};
+-    int limit[$] = '{1, 2, 1, 8};
++    string names[$] = '{"no_face", "face_edges", "glint_mask", "eye_bias", "lanes"};
++    int first[$] = '{0, 0, 0, 0, 0};
++    int limit[$] = '{1, 2, 1, 1, 8};
+     logic [63:0] got;
+     if ($test$plusargs("all_cases")) begin
+       names = '{"face_center", "track", "no_face", "face_edges", "closed_eyes", "glints", "gaze", "one_eye",
+-                "glint_mask", "lanes"};
+-      first = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+-      limit = '{8, 8, 8, 8, 8, 8, 8, 8, 8, 8};
++                "glint_mask", "eye_bias", "lanes"};
++      first = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
++      limit = '{8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8};
+     end
+     foreach (names[n]) begin
+       start_case(names[n]);
+@@ -118,9 +118,9 @@
+     logic [63:0] got;
+     longint at;
+     int resp;
+-    logic [15:0] rw_addr[6] = '{CTRL, IRQ_ENABLE, BUDGET_INGEST, GAZE_X, GAZE_Y, GLINT_THRESHOLD};
+-    logic [31:0] rw_mask[6] = '{32'h1, 32'h7, 32'h3F_FFFF, 32'hFF_FFFF, 32'hFF, 32'hFF};
+-    logic [15:0] zero_addr[$] = '{COMMIT, IRQ_STATUS, EYE_BIAS, RECORD_LO, RECORD_HI, 16'h0038,
++    logic [15:0] rw_addr[7] = '{CTRL, IRQ_ENABLE, BUDGET_INGEST, GAZE_X, GAZE_Y, GLINT_THRESHOLD, EYE_BIAS};
++    logic [31:0] rw_mask[7] = '{32'h1, 32'h7, 32'h3F_FFFF, 32'hFF_FFFF, 32'hFF, 32'hFF, 32'hFF};
++    logic [15:0] zero_addr[$] = '{COMMIT, IRQ_STATUS, RECORD_LO, RECORD_HI, 16'h0038,
+                                   16'h003C, 16'h0080, 16'h00FC, 16'h0124, 16'h0200, 16'h0FFC, 16'h3000,
+                                   16'h8000, 16'hFFFC};
+ 
+@@ -134,6 +134,7 @@
+     reg_expect(GAZE_X, 32'h0006_00FA, "reset");
+     reg_expect(GAZE_Y, 0, "reset");
+     reg_expect(GLINT_THRESHOLD, 32'hFF, "reset");
++    reg_expect(EYE_BIAS, 0, "reset");
+     foreach (zero_addr[i]) reg_expect(zero_addr[i], 0, "reset or unlisted");
+     for (int a = 'h100; a <= 'h120; a += 4) reg_expect(16'(a), 0, "core register after reset");
+     if (irq !== 1'b0) fail("irq high after reset");
+@@ -159,6 +160,7 @@
+     reg_write(BUDGET_INGEST, 2000000);
+     reg_write(GAZE_X, 32'h0006_00FA);
+     reg_write(GLINT_THRESHOLD, 32'hFF);
++    reg_write(EYE_BIAS, 0);
+     reg_expect(IRQ_ENABLE, 0, "IRQ_ENABLE beside");
+ 
+     // read-only and reserved words ignore writes
