@@ -446,6 +446,12 @@ Its RTL and testbench changes are patches in eco/glint/, which make applies to a
 The pending copy of GLINT_THRESHOLD loads straight from the written copy when a commit lands, so the change takes 24 flops for its three copies and three more in pupil_gradient to carry the marks of the two older window columns and the suppression.
 All 27 are spare flops reused in place, and 116 gates are added.
 
+The bias revision is built on the glint revision in the same way (eco/bias/, flow/eco_bias.tcl).
+The threshold plus the sign-extended EYE_BIAS is computed in 17 bits and saturated to the signed 16-bit range, because a wrapped sum could turn a strict threshold into one that every window passes.
+Face stages add zero.
+The sum enters stage_threshold_q through its existing load path, which keeps 3.0 ns of setup slack at the slow corner, so the one-cycle stage decision is unchanged.
+It reuses 24 spare flops and adds 134 gates.
+
 Verification
 ------------
 
