@@ -68,3 +68,13 @@ Hold before the clock tree is with ideal clocks and is closed by the delay cells
      - router 0, DRC 0
      - 37,520 (patched RTL, sign-off count)
      - r05_eco_glint.rst
+   * - r06
+     - 8cd9bdc
+     - bias revision: ECO on the r05 database, whole sign-off, SIGNOFF PASS
+     - +0.90 (sign-off, slow)
+     - 0
+     - +0.016 (sign-off, fast)
+     - 0
+     - router 0, DRC 0
+     - 37,473 (patched RTL, sign-off count)
+     - r06_eco_bias.rst
