@@ -87,3 +87,9 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 5188100
+
+# Power recovery of release 1.1: workload power of the final netlist at the
+# typical corner, at most 24 mW (34.8 mW at release 1.0).
+[[goal]]
+figure = "power_mw"
+max = 24.0
