@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import json
 import os
 import re
@@ -11,6 +12,11 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECKER = os.path.join(ROOT, "tb", "dms_eye_clock_checker.sv")
+GATE_CHECKERS = sorted(glob.glob(os.path.join(ROOT, "tb", "dms_eye_gate_checker_*.sv")))
+# Clock gates of release 1.0, which the gate checkers need not cover. Every
+# other clock_gate instance in the RTL needs a gate checker line.
+OLD_GATES = {"u_cg_lanes", "u_cg_pupil_lanes", "u_cg_builder", "u_cg_resampler", "u_cg_regfile", "u_cg_pending",
+             "u_cg_active"}
 
 
 def fail(message):
@@ -39,7 +45,7 @@ kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 models = [os.path.join(kit, "sg13g2_stdcell", "verilog", name) for name in ("sg13g2_stdcell.v", "sg13g2_udp.v")]
 models += [os.path.join(kit, "sg13g2_sram", "verilog", name)
            for name in ("RM_IHPSG13_1P_512x64_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
-bench_files = [os.path.join(ROOT, path) for path in bench["files"]] + [CHECKER]
+bench_files = [os.path.join(ROOT, path) for path in bench["files"]] + [CHECKER] + GATE_CHECKERS
 for path in args.sources + bench_files + models:
     if not os.path.isfile(path):
         fail(f"missing {path}")
@@ -60,6 +66,14 @@ for entry in bench["plusargs"]:
     runs.append(words + [f"+period_ns={period_ns}"])
 if not any("+test=workload" in words for words in runs):
     fail("design.json has no workload run")
+
+# New clock gates: each instance of clock_gate in the sources, outside the
+# gates of release 1.0, is named by the gate checkers in every run.
+new_gates = set()
+for path in args.sources:
+    with open(path) as handle:
+        text = re.sub(r"//.*", "", handle.read())
+    new_gates |= {name for name in re.findall(r"\bclock_gate\s+(\w+)\s*\(", text) if name not in OLD_GATES}
 
 work = os.path.abspath(args.work)
 os.makedirs(work, exist_ok=True)
@@ -117,6 +131,24 @@ def run(words):
             problems.append(f"unread line '{checker[0]}'")
         elif counts[2] != 0:
             problems.append(f"{counts[2]} builder clock edges while the builder was idle")
+    # Gate checkers: one line per new gate, "gate_checker: PATH E clock edges,
+    # I idle cycles, K edges while idle", with idle cycles seen and no edge.
+    seen = set()
+    for line in lines:
+        if not line.startswith("gate_checker:"):
+            continue
+        match = re.fullmatch(r"gate_checker: (\S+) (\d+) clock edges, (\d+) idle cycles, (\d+) edges while idle", line)
+        if not match:
+            problems.append(f"unread line '{line}'")
+            continue
+        gate = match[1].split(".")[-1]
+        seen.add(gate)
+        if int(match[3]) == 0:
+            problems.append(f"{match[1]}: no idle cycle seen")
+        if int(match[4]) != 0:
+            problems.append(f"{match[1]}: {match[4]} clock edges while idle")
+    for gate in sorted(new_gates - seen):
+        problems.append(f"no gate checker line for {gate}")
     errors = [line for line in lines if re.match(r"(ERROR|%Error|Error)\b", line)]
     problems += errors[:1]
     return name, problems, seconds, figures, checker[0] if len(checker) == 1 else "", log
@@ -135,6 +167,10 @@ for name, problems, seconds, figures, checker, log in results:
           + (f", {shown}" if shown else ""))
     if checker:
         print(f"bench_lanes:   {checker}")
+    with open(log) as handle:
+        for line in handle:
+            if line.startswith("gate_checker:"):
+                print(f"bench_lanes:   {line.rstrip()}")
     for problem in problems:
         print(f"bench_lanes:   {problem} (log {log})")
     failed += bool(problems)
