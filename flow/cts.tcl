@@ -159,27 +159,25 @@ set tap_sinks [expr {$clock_cluster_size ** 3 / 2}]
 set taps {}
 set feeds {}
 set branches {}
+proc region_of {x} {
+  global core_lx region_width
+  expr {min(7, max(0, int(($x - $core_lx) / $region_width)))}
+}
 dict for {street members} $sinks {
   set street_y [dict get $streets $street]
   set corner [trunk_buffer clock_trunk_${street}_corner $east_x $street_y $branch]
   set middle [trunk_run clock_trunk_${street}_middle $east_x $street_y $middle_x $street_y $corner]
-  dict set feeds $street [trunk_buffer clock_trunk_${street}_gates $middle_x [expr {$street_y - $row_height}] [lindex $trunk_nets end-1]]
+  dict set feeds $street [lindex $trunk_nets end-1]
   set quarters {}
-  set eighths {}
   foreach side {-1 1} {
     set quarter_x [expr {$middle_x + $side * $core_width / 4}]
-    set quarter [trunk_buffer clock_trunk_${street}_quarter_[llength $quarters] $quarter_x $street_y $middle]
-    lappend quarters $quarter
-    foreach half {-1 1} {
-      lappend eighths [trunk_buffer clock_trunk_${street}_eighth_[llength $eighths] \
-        [expr {$quarter_x + $half * $core_width / 8}] $street_y $quarter]
-    }
+    lappend quarters [trunk_buffer clock_trunk_${street}_quarter_[llength $quarters] $quarter_x $street_y $middle]
   }
 
   # Regions, west to east, and their sinks.
   set regions [lrepeat 8 {}]
   foreach member $members {
-    set k [expr {min(7, max(0, int(([lindex $member 0] - $core_lx) / $region_width)))}]
+    set k [region_of [lindex $member 0]]
     lset regions $k [concat [lindex $regions $k] [list $member]]
   }
   for {set k 0} {$k < 4} {incr k} {
@@ -190,6 +188,13 @@ dict for {street members} $sinks {
       }
     }
   }
+
+  # Loads of each eighth: the taps of its two regions, each with a band of
+  # the region's sinks, and a tap for each SRAM clock pin, on the centre line
+  # beside the pin, balanced to its own target a little before the
+  # registers. An eighth with more loads than the fanout limit gets buffers
+  # side by side from its quarter.
+  set loads [lrepeat 4 {}]
   for {set k 0} {$k < 8} {incr k} {
     set group [lsort -real -index 1 [lindex $regions $k]]
     set count [llength $group]
@@ -197,49 +202,79 @@ dict for {street members} $sinks {
     set tap_x [expr {$core_lx + ($k + 0.5) * $region_width}]
     set parts [expr {int(ceil($count / double($tap_sinks)))}]
     for {set part 0} {$part < $parts} {incr part} {
-      set name ${street}_${k}_$part
-      set tap [trunk_buffer clock_tap_$name $tap_x $street_y [lindex $eighths [expr {$k / 2}]]]
       set band [lrange $group [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
-      foreach member $band {
-        set iterm [lindex $member 2]
-        $iterm disconnect
-        $iterm connect $tap
-      }
-      dict set taps $name [list $tap [llength $band] $tap_x $street_y]
-      dict set branches clock_tap_$name [list clock_tap_$name/A [[$block findInst clock_tap_$name] findITerm X] 0.0]
+      lset loads [expr {$k / 2}] [concat [lindex $loads [expr {$k / 2}]] [list [list tap $tap_x ${street}_${k}_$part $band]]]
     }
   }
-
-  # Each SRAM clock pin has a tap of its own, on the centre line beside the
-  # pin, from the eighth of its region. It is balanced with the rest to its
-  # own target, a little before the registers.
   foreach member [dict get $macros $street] {
     lassign $member x y iterm
-    set k [expr {min(7, max(0, int(($x - $core_lx) / $region_width)))}]
-    set name [lindex [split [[$iterm getInst] getName] .] 0]
-    set tap [trunk_buffer clock_tap_$name $x $street_y [lindex $eighths [expr {$k / 2}]]]
-    $iterm disconnect
-    $iterm connect $tap
-    dict set branches clock_tap_$name [list clock_tap_$name/A [[$block findInst clock_tap_$name] findITerm X] $sram_clock_early_target]
+    set e [expr {[region_of $x] / 2}]
+    lset loads $e [concat [lindex $loads $e] [list [list sram $x $iterm]]]
+  }
+  set eighth_count 0
+  for {set e 0} {$e < 4} {incr e} {
+    set eighth_x [expr {$middle_x + ($e / 2 ? 1 : -1) * $core_width / 4 + ($e % 2 ? 1 : -1) * $core_width / 8}]
+    set members [lsort -real -index 1 [lindex $loads $e]]
+    set count [llength $members]
+    set parts [expr {max(1, int(ceil($count / double($clock_fanout_max))))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set eighth [trunk_buffer clock_trunk_${street}_eighth_$eighth_count $eighth_x $street_y [lindex $quarters [expr {$e / 2}]]]
+      incr eighth_count
+      for {set m $part} {$m < $count} {incr m $parts} {
+        set load [lindex $members $m]
+        switch [lindex $load 0] {
+          tap {
+            lassign $load kind tap_x name band
+            set tap [trunk_buffer clock_tap_$name $tap_x $street_y $eighth]
+            foreach member $band {
+              set iterm [lindex $member 2]
+              $iterm disconnect
+              $iterm connect $tap
+            }
+            dict set taps $name [list $tap [llength $band] $tap_x $street_y]
+            dict set branches clock_tap_$name [list clock_tap_$name/A [[$block findInst clock_tap_$name] findITerm X] 0.0]
+          }
+          sram {
+            lassign $load kind x iterm
+            set name [lindex [split [[$iterm getInst] getName] .] 0]
+            set tap [trunk_buffer clock_tap_$name $x $street_y $eighth]
+            $iterm disconnect
+            $iterm connect $tap
+            dict set branches clock_tap_$name [list clock_tap_$name/A [[$block findInst clock_tap_$name] findITerm X] $sram_clock_early_target]
+          }
+        }
+      }
+    }
   }
 }
 
 # CLOCK GATES
 # A gate adds its own delay to a tree below it that covers all of its
-# registers, so it hangs higher in the street than the taps: on a buffer
-# beside the middle one, which the middle's input drives. That buffer is the
-# gates' own, so the H below the middle carries the same load in both
-# streets. Each gate sits at the centre of its registers.
+# registers, so it hangs higher in the street than the taps: on a gate feed
+# that the middle's input drives, and the balance below pads the gates whose
+# trees are shallow. Each gate sits at the centre of its registers; the gates
+# of a street go west to east in groups of up to the fanout limit, each group
+# on a feed of its own at the group's centre on the street's centre line.
 dict for {street members} $gates {
-  set feed [dict get $feeds $street]
-  foreach gate $members {
-    lassign $gate x y iterm registers
-    set gate_inst [$iterm getInst]
-    place_at $gate_inst $x $y
-    $iterm disconnect
-    $iterm connect $feed
-    dict set branches [$gate_inst getName] [list [$gate_inst getName]/CLK [$gate_inst findITerm GCLK] 0.0]
-    puts [format "cts: gate %s with %d registers at %.1f %.1f" [$gate_inst getName] $registers $x $y]
+  set members [lsort -real -index 0 $members]
+  set count [llength $members]
+  set groups [expr {int(ceil($count / double($clock_fanout_max)))}]
+  if {$groups > $clock_fanout_max - 1} { stage_fail "$count clock gates in the $street street, more than the feeds take" }
+  for {set group 0} {$group < $groups} {incr group} {
+    set band [lrange $members [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set sum_x 0.0
+    foreach gate $band { set sum_x [expr {$sum_x + [lindex $gate 0]}] }
+    set feed [trunk_buffer clock_trunk_${street}_gates_$group [expr {$sum_x / [llength $band]}] \
+      [expr {[dict get $streets $street] - $row_height}] [dict get $feeds $street]]
+    foreach gate $band {
+      lassign $gate x y iterm registers
+      set gate_inst [$iterm getInst]
+      place_at $gate_inst $x $y
+      $iterm disconnect
+      $iterm connect $feed
+      dict set branches [$gate_inst getName] [list [$gate_inst getName]/CLK [$gate_inst findITerm GCLK] 0.0]
+      puts [format "cts: gate %s with %d registers at %.1f %.1f on feed %d" [$gate_inst getName] $registers $x $y $group]
+    }
   }
 }
 global_connect
@@ -259,9 +294,10 @@ dict for {name tap} $taps {
 # listed, and then the nets below the taps. The kit's fanout limit of 8 holds
 # on clock nets too, so no cluster is larger. The trees are built without the
 # data paths, because the branches are balanced below and skew on purpose
-# would undo that. The gated trees set the latency of the block, so they may
-# take the largest buffers; the trees below the taps reach it with smaller
-# ones, at less clock power.
+# would undo that. The trees of gates of more than two levels of registers
+# set the latency of the block, so they may take the largest buffers; the
+# trees below the taps and the smaller gates reach it with smaller ones, at
+# less clock power.
 proc gated_nets {net} {
   set nets {}
   foreach iterm [$net getITerms] {
@@ -273,13 +309,29 @@ proc gated_nets {net} {
   }
   return $nets
 }
-set gated {}
+set large_gated {}
+set small_gated {}
 foreach net $trunk_nets {
-  lappend gated {*}[gated_nets $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set nets [list [$gated getName] {*}[gated_nets $gated]]
+    if {[llength [clock_pins $gated]] > $clock_cluster_size ** 2} {
+      lappend large_gated {*}$nets
+    } else {
+      lappend small_gated {*}$nets
+    }
+  }
 }
-clock_tree_synthesis -clk_nets $gated -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew -apply_ndr none -no_timing
+foreach {nets root buffers} [list $large_gated $clock_root_buffer $clock_buffers \
+                                  $small_gated $clock_root_buffer $clock_tap_tree_buffers] {
+  if {![llength $nets]} continue
+  clock_tree_synthesis -clk_nets $nets -root_buf $root -buf_list $buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew -apply_ndr none -no_timing
+}
 set tap_nets {}
 dict for {name tap} $taps {
   lappend tap_nets [[lindex $tap 0] getName]
@@ -316,6 +368,40 @@ puts "cts: $ruled clock nets on the double-width, double-spacing rule"
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
+
+# TRUNK SIZES
+# Every trunk buffer is placed as the largest buffer. The taps, the eighths
+# and the gates' feed drive short nets, so each takes the smallest buffer
+# whose slew at every load stays within the target at the slow corner, and
+# an SRAM tap, which drives one pin ahead of the registers, may take the
+# smallest; the runs between the root and the quarters keep the largest.
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set resized 0
+foreach inst $trunk_cells {
+  if {![string match clock_tap_* [$inst getName]] && ![regexp {^clock_trunk_\w+_(eighth|gates)} [$inst getName]]} continue
+  set original [$inst getMaster]
+  set sizes [expr {[string match clock_tap_u_* [$inst getName]] ? $clock_sram_tap_sizes : $clock_trunk_sizes}]
+  foreach cell $sizes {
+    $inst swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    if {[load_slew $inst] <= $clock_trunk_slew_target} break
+  }
+  if {[load_slew $inst] > $clock_trunk_slew_target} {
+    $inst swapMaster $original
+    estimate_parasitics -placement
+  }
+  if {[[$inst getMaster] getName] ne [$original getName]} { incr resized }
+  puts [format "cts: size %-34s %-14s load slew %.3f ns" [$inst getName] [[$inst getMaster] getName] [load_slew $inst]]
+}
+puts "cts: $resized trunk buffers made smaller"
 
 # BRANCH BALANCE
 # The trunk reaches every tap and gate input at nearly the same time, but the

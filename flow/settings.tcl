@@ -118,8 +118,11 @@ set clock_buffer_distance 900     ;# um between buffers of the trees below the t
 set clock_layers_ndr Metal4:Metal5
 set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_segment 1400.0     ;# um of trunk wire between buffers at most
-set clock_tap_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}  ;# trees below the taps; gated trees take clock_buffers
-set clock_pad_buffer sg13g2_buf_4
+set clock_tap_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}  ;# trees below the taps and small gates; large gated trees take clock_buffers
+set clock_trunk_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# taps, eighths and gate feeds, smallest first
+set clock_sram_tap_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# SRAM taps, one pin each
+set clock_trunk_slew_target 0.08   ;# ns at every load of a sized trunk buffer, slow corner
+set clock_pad_buffer sg13g2_buf_2
 set clock_pads_max 6
 set clock_balance_tolerance 0.07   ;# ns of branch mean below the latest branch
 set sram_clock_buffer sg13g2_buf_2
