@@ -147,14 +147,15 @@ foreach iterm [[$clock_port getNet] getITerms] {
 # of its two regions, a sixteenth of the core width either side of it. Every
 # tap of a street is so reached over the same length of wire and through the
 # same number of buffers. A region with too few sinks for a tree of its own
-# joins its neighbour towards the middle, and one with more than half of
+# joins its neighbour towards the middle (once most registers hang below
+# gates, few do, since a tap over many regions spreads its tree along the
+# street), and one with more than half of
 # three full levels gets several taps side by side, each with a band of the
 # region's sinks, so that no tree below a tap is much deeper than another.
 set core_lx [um [$core xMin]]
 set core_width [expr {[um [$core xMax]] - $core_lx}]
 set middle_x [expr {$core_lx + $core_width / 2}]
 set region_width [expr {$core_width / 8}]
-set level_sinks [expr {$clock_cluster_size ** 2}]
 set tap_sinks [expr {$clock_cluster_size ** 3 / 2}]
 set taps {}
 set feeds {}
@@ -182,7 +183,7 @@ dict for {street members} $sinks {
   }
   for {set k 0} {$k < 4} {incr k} {
     foreach {from to} [list $k [expr {$k + 1}] [expr {7 - $k}] [expr {6 - $k}]] {
-      if {[llength [lindex $regions $from]] < $level_sinks} {
+      if {[llength [lindex $regions $from]] < $clock_tap_sinks_min} {
         lset regions $to [concat [lindex $regions $to] [lindex $regions $from]]
         lset regions $from {}
       }

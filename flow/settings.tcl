@@ -123,6 +123,7 @@ set clock_trunk_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# taps, eighth
 set clock_sram_tap_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# SRAM taps, one pin each
 set clock_trunk_slew_target 0.08   ;# ns at every load of a sized trunk buffer, slow corner
 set clock_pad_buffer sg13g2_buf_2
+set clock_tap_sinks_min 8          ;# a region with fewer sinks joins its neighbour towards the middle
 set clock_pads_max 6
 set clock_balance_tolerance 0.07   ;# ns of branch mean below the latest branch
 set sram_clock_buffer sg13g2_buf_2
