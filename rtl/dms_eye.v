@@ -353,8 +353,9 @@ module dms_eye #(
 
   // PUPIL FITS AND GAZE
   pupil_gradient u_pupil_gradient (
-    .clk        (clk_core),
+    .clk_free   (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (grad_start),
     .patch_x    (patch_x),
     .patch_y    (patch_y),
@@ -371,6 +372,7 @@ module dms_eye #(
   iris_projection u_iris_projection (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (grad_start),
     .grad_valid (grad_valid),
     .grad_y     (grad_y),
@@ -383,6 +385,7 @@ module dms_eye #(
     .clk               (clk_core),
     .lane_clk          (pupil_lanes_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .start             (fit_start),
     .patch_x           (patch_x),
     .patch_y           (patch_y),

@@ -2,11 +2,25 @@
 module iris_projection (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       scan_en,
   input  wire       start,
   input  wire       grad_valid,
   input  wire [7:0] grad_y,
   output wire [3:0] openness
 );
+
+  // PROJECTION CLOCK
+  // Every register loads only on start or on a gradient, so the clock runs
+  // on those cycles alone. It also runs during reset, so that a simulator
+  // which sees no reset edge at time zero still loads the reset values.
+  wire projection_clk;
+
+  clock_gate u_cg_projection (
+    .clk     (clk),
+    .en      (start | grad_valid | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (projection_clk)
+  );
 
   // ROW PROFILE
   reg  [4:0]  column;
@@ -17,7 +31,7 @@ module iris_projection (
   wire [11:0] row_sum   = profile + {4'd0, magnitude};
   wire        row_end   = grad_valid & (column == 5'd23);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge projection_clk or negedge rst_n) begin
     if (!rst_n) begin
       column  <= 5'd0;
       row     <= 4'd0;
@@ -45,7 +59,7 @@ module iris_projection (
   reg [11:0] lower_best;
   reg [2:0]  lower_row;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge projection_clk or negedge rst_n) begin
     if (!rst_n) begin
       upper_best <= 12'd0;
       upper_row  <= 3'd0;

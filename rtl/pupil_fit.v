@@ -5,6 +5,7 @@ module pupil_fit #(
   input  wire              clk,
   input  wire              lane_clk,            // gated clk for the lanes and the score bank
   input  wire              rst_n,
+  input  wire              scan_en,
   input  wire              start,
   input  wire [6:0]        patch_x,
   input  wire [4:0]        patch_y,
@@ -71,6 +72,33 @@ module pupil_fit #(
     end
   end
 
+  // FIT CLOCK
+  // The gate opens with start and closes SETTLE cycles after done or after a
+  // reset. Every register behind it loads under start or on an EYE read
+  // return, or follows the unit's own state, which stands still by then.
+  // SETTLE covers the zeros that the hold chain shifts in at any lane count.
+  localparam [4:0] SETTLE = 5'd31;
+
+  wire      fit_clk;
+  reg [4:0] settle;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= SETTLE;
+    end else if (start | busy) begin
+      settle <= SETTLE;
+    end else if (settle != 5'd0) begin
+      settle <= settle - 5'd1;
+    end
+  end
+
+  clock_gate u_cg_fit (
+    .clk     (clk),
+    .en      (start | busy | (settle != 5'd0)),
+    .scan_en (scan_en),
+    .gclk    (fit_clk)
+  );
+
   // STREAM POSITION
   reg       merged;           // the merged last pass runs
   reg       pass_start;
@@ -91,7 +119,7 @@ module pupil_fit #(
   wire [8:0] gradient_next = pass_end ? 9'd0 : gradient + {8'd0, gradient_step};
   wire       word_entry    = streaming & gradient_step & (gradient_next[1:0] == 2'd0);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       streaming      <= 1'b0;
       stream_end     <= 1'b0;
@@ -150,7 +178,7 @@ module pupil_fit #(
   reg [2:0] return_valid;
   reg [5:0] return_slot;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       eye_req      <= 1'b0;
       return_valid <= 3'd0;
@@ -160,7 +188,7 @@ module pupil_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge fit_clk) begin
     eye_addr    <= 9'd384 + {2'd0, fetch_word};
     return_slot <= {return_slot[3:0], eye_addr[1:0]};
   end
@@ -169,7 +197,7 @@ module pupil_fit #(
   // Sixteen gradients, slot g mod 16, loaded a word at a time.
   reg [63:0] ring [0:3];
 
-  always @(posedge clk) begin
+  always @(posedge fit_clk) begin
     if (return_valid[2]) begin
       ring[return_slot[5:4]] <= eye_rdata;
     end
@@ -191,7 +219,7 @@ module pupil_fit #(
   reg [4:0]  lane_second_column;
   reg [3:0]  lane_second_row;
 
-  always @(posedge clk) begin
+  always @(posedge fit_clk) begin
     lane_first_pair    <= first_pair;
     lane_first_column  <= column;
     lane_first_row     <= row;
@@ -219,7 +247,7 @@ module pupil_fit #(
       wire [5:0] candidate   = merged ? MERGED_BASE + merged_slot : candidate_base + LANE_NUMBER;
       wire       select      = merged & merged_wrap;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge fit_clk or negedge rst_n) begin
         if (!rst_n) begin
           lane_valid[l] <= 1'b0;
         end else begin
@@ -227,7 +255,7 @@ module pupil_fit #(
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge fit_clk) begin
         lane_select[l]              <= select;
         lane_candidate_x[5*l +: 5] <= {1'b0, candidate[2:0], 1'b1} + 5'd4;
         lane_candidate_y[4*l +: 4] <= {1'b0, candidate[5:3]} + 4'd4;
@@ -242,7 +270,7 @@ module pupil_fit #(
   reg [LANE_DELAY-1:0] rotate_pipe;
   reg [LANE_DELAY:0]   last_pipe;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_pipe <= {LANE_DELAY{1'b0}};
       first_pipe  <= {LANE_DELAY{1'b0}};
@@ -334,7 +362,7 @@ module pupil_fit #(
       reg load_final;
       reg load_whole;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge fit_clk or negedge rst_n) begin
         if (!rst_n) begin
           load_final <= 1'b0;
           load_whole <= 1'b0;
@@ -344,7 +372,7 @@ module pupil_fit #(
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge fit_clk) begin
         if (load_final) begin
           entry <= bank_score[24*PLACE +: 24];
         end else if (load_whole) begin
@@ -367,7 +395,7 @@ module pupil_fit #(
   wire scanning  = (scan_count != 5'd0);
   wire scan_done = scan_final & (scan_count == 5'd1);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_count     <= 5'd0;
       scan_final     <= 1'b0;
@@ -402,7 +430,7 @@ module pupil_fit #(
   wire [4:0] centre_x        = {1'b0, final_candidate[2:0], 1'b1} + 5'd4;
   wire [3:0] centre_y        = {1'b0, final_candidate[5:3]} + 4'd4;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       done     <= 1'b0;
       pupil_x  <= 7'd0;

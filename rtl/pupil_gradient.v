@@ -1,7 +1,8 @@
 // Sobel gradients of a 24x16 eye patch, normalised and written to EYE words 384-479.
 module pupil_gradient (
-  input  wire        clk,
+  input  wire        clk_free,          // free-running, for the unit clock gate
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        start,
   input  wire [6:0]  patch_x,
   input  wire [4:0]  patch_y,
@@ -14,6 +15,41 @@ module pupil_gradient (
   output reg         grad_valid,
   output reg  [7:0]  grad_y
 );
+
+  // UNIT CLOCK
+  // The gate opens with start and closes SETTLE cycles after done or reset.
+  // Every register behind it loads under start, a read return or a walk step,
+  // or follows the unit's own pipeline, which has settled by then. Only
+  // eye_addr would follow patch_y while idle, and EYE takes it only in the
+  // gradient phase, whose first cycle carries no request.
+  localparam [2:0] SETTLE = 3'd7;
+
+  wire      clk;      // gated, for every register below
+  reg       busy;
+  reg [2:0] settle;
+
+  always @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      busy   <= 1'b0;
+      settle <= SETTLE;
+    end else if (start | busy) begin
+      settle <= SETTLE;
+      if (start) begin
+        busy <= 1'b1;
+      end else if (done) begin
+        busy <= 1'b0;
+      end
+    end else if (settle != 3'd0) begin
+      settle <= settle - 3'd1;
+    end
+  end
+
+  clock_gate u_cg_gradient (
+    .clk     (clk_free),
+    .en      (start | busy | (settle != 3'd0)),
+    .scan_en (scan_en),
+    .gclk    (clk)
+  );
 
   // PATCH WORD RANGE
   // A patch row reads band columns ex - 1 to ex + 24, clamped to 0 and 95,
