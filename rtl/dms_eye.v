@@ -636,58 +636,63 @@ module dms_eye #(
   endgenerate
 
   sram_512x64 u_plane0 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (plane_req[0]),
-    .we    (plane_we[0]),
-    .addr  (plane_addr),
-    .wdata (plane_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (plane_rdata[0])
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (plane_req[0]),
+    .we      (plane_we[0]),
+    .addr    (plane_addr),
+    .wdata   (plane_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (plane_rdata[0])
   );
 
   sram_512x64 u_plane1 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (plane_req[1]),
-    .we    (plane_we[1]),
-    .addr  (plane_addr),
-    .wdata (plane_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (plane_rdata[1])
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (plane_req[1]),
+    .we      (plane_we[1]),
+    .addr    (plane_addr),
+    .wdata   (plane_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (plane_rdata[1])
   );
 
   sram_512x64 u_plane2 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (plane_req[2]),
-    .we    (plane_we[2]),
-    .addr  (plane_addr),
-    .wdata (plane_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (plane_rdata[2])
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (plane_req[2]),
+    .we      (plane_we[2]),
+    .addr    (plane_addr),
+    .wdata   (plane_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (plane_rdata[2])
   );
 
   sram_512x64 u_plane3 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (plane_req[3]),
-    .we    (plane_we[3]),
-    .addr  (plane_addr),
-    .wdata (plane_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (plane_rdata[3])
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (plane_req[3]),
+    .we      (plane_we[3]),
+    .addr    (plane_addr),
+    .wdata   (plane_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (plane_rdata[3])
   );
 
   sram_512x64 u_plane4 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (plane_req[4]),
-    .we    (plane_we[4]),
-    .addr  (plane_addr),
-    .wdata (plane_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (plane_rdata[4])
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (plane_req[4]),
+    .we      (plane_we[4]),
+    .addr    (plane_addr),
+    .wdata   (plane_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (plane_rdata[4])
   );
 
   // EYE MEMORY
@@ -706,37 +711,40 @@ module dms_eye #(
   assign eye_wdata = phase_grad ? grad_eye_wdata : resampler_eye_wdata;
 
   sram_512x64 u_eye (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (eye_req),
-    .we    (eye_we),
-    .addr  (eye_addr),
-    .wdata (eye_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (eye_rdata)
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (eye_req),
+    .we      (eye_we),
+    .addr    (eye_addr),
+    .wdata   (eye_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (eye_rdata)
   );
 
   // INTEGRAL MEMORIES
   sram_512x64 u_int0 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (int0_req),
-    .we    (int0_we),
-    .addr  (int0_addr),
-    .wdata (int0_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (int0_rdata)
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (int0_req),
+    .we      (int0_we),
+    .addr    (int0_addr),
+    .wdata   (int0_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (int0_rdata)
   );
 
   sram_512x64 u_int1 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (int1_req),
-    .we    (int1_we),
-    .addr  (int1_addr),
-    .wdata (int1_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (int1_rdata)
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (int1_req),
+    .we      (int1_we),
+    .addr    (int1_addr),
+    .wdata   (int1_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (int1_rdata)
   );
 
   // FEATURE MEMORIES
@@ -752,27 +760,29 @@ module dms_eye #(
   sram_512x64 #(
     .MASKED (1)
   ) u_feat0 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (feat0_req),
-    .we    (feat_we),
-    .addr  (feat0_addr),
-    .wdata (feat_wdata),
-    .wmask (feat_wmask),
-    .rdata (feat0_rdata)
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (feat0_req),
+    .we      (feat_we),
+    .addr    (feat0_addr),
+    .wdata   (feat_wdata),
+    .wmask   (feat_wmask),
+    .rdata   (feat0_rdata)
   );
 
   sram_512x64 #(
     .MASKED (1)
   ) u_feat1 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (feat1_req),
-    .we    (feat_we),
-    .addr  (feat1_addr),
-    .wdata (feat_wdata),
-    .wmask (feat_wmask),
-    .rdata (feat1_rdata)
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (feat1_req),
+    .we      (feat_we),
+    .addr    (feat1_addr),
+    .wdata   (feat_wdata),
+    .wmask   (feat_wmask),
+    .rdata   (feat1_rdata)
   );
 
 endmodule

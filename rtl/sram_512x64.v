@@ -4,6 +4,7 @@ module sram_512x64 #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        req,
   input  wire        we,
   input  wire [8:0]  addr,
@@ -21,7 +22,19 @@ module sram_512x64 #(
   reg        men_q;
   reg        wen_q;
 
-  always @(posedge clk) begin
+  // Address, data and mask load only with a request. The macro samples them
+  // only at an edge with men_q high, which follows exactly an edge at which
+  // req was high and this gate was open, so a held value never reaches it.
+  wire request_clk;
+
+  clock_gate u_cg_sram_request (
+    .clk     (clk),
+    .en      (req),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always @(posedge request_clk) begin
     addr_q <= addr;
     din_q  <= wdata;
   end
@@ -32,7 +45,7 @@ module sram_512x64 #(
     if (MASKED) begin : g_mask
       reg [63:0] mask_q;
 
-      always @(posedge clk) begin
+      always @(posedge request_clk) begin
         mask_q <= wmask;
       end
 
@@ -76,9 +89,28 @@ module sram_512x64 #(
   );
 
   // READ REGISTER
+  // A_DOUT changes only after an edge with men_q high, reads and writes
+  // alike, so the read register loads at the edge after each access and
+  // holds an equal value at every other edge. The gate also stays open in
+  // reset, so rdata_q follows A_DOUT from reset on as on a free clock. The
+  // enable is a flop of its own, so the gate needs no earlier clock than the
+  // read register had before.
+  reg        read_pending;
   reg [63:0] rdata_q;
+  wire       read_clk;
 
   always @(posedge clk) begin
+    read_pending <= men_q | ~rst_n;
+  end
+
+  clock_gate u_cg_sram_read (
+    .clk     (clk),
+    .en      (read_pending),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always @(posedge read_clk) begin
     rdata_q <= dout;
   end
 
