@@ -263,6 +263,7 @@ module dms_eye #(
   plane_ingest u_plane_ingest (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .s_tdata     (s_axis_plane_tdata),
     .s_tvalid    (s_axis_plane_tvalid),
     .s_tready    (core_ready),
@@ -281,6 +282,7 @@ module dms_eye #(
     .clk               (clk_core),
     .band_clk          (resampler_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .s_tdata           (s_axis_frame_tdata),
     .s_tvalid          (s_axis_frame_tvalid),
     .s_tready          (core_ready),

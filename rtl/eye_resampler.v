@@ -3,6 +3,7 @@ module eye_resampler (
   input  wire        clk,
   input  wire        band_clk,          // gated clk for the line buffer
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [15:0] s_tdata,
   input  wire        s_tvalid,
   input  wire        s_tready,
@@ -35,6 +36,7 @@ module eye_resampler (
   ) u_check (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .s_tdata     (s_tdata),
     .s_tvalid    (s_tvalid),
     .s_tready    (s_tready),
@@ -93,7 +95,18 @@ module eye_resampler (
     end
   end
 
-  always @(posedge clk) begin
+  // The region registers load only with region_beat, which needs beat_valid.
+  // The compares behind region_beat are too deep to time the gate from.
+  wire region_clk;
+
+  clock_gate u_cg_resampler_region (
+    .clk     (clk),
+    .en      (beat_valid),
+    .scan_en (scan_en),
+    .gclk    (region_clk)
+  );
+
+  always @(posedge region_clk) begin
     if (region_beat) begin
       region_edge   <= (beat_index == 8'd159);
       region_column <= column[4:0];
@@ -208,7 +221,18 @@ module eye_resampler (
     end
   end
 
-  always @(posedge clk) begin
+  // The write registers load only with a word event, which needs a push, or
+  // with odd_pending.
+  wire word_clk;
+
+  clock_gate u_cg_resampler_word (
+    .clk     (clk),
+    .en      (push | odd_pending),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always @(posedge word_clk) begin
     if (word_event) begin
       eye_addr   <= even_row ? even_addr : odd_addr;
       eye_wdata  <= even_row ? even_word : odd_word;

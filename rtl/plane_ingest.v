@@ -2,6 +2,7 @@
 module plane_ingest (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [15:0] s_tdata,
   input  wire        s_tvalid,
   input  wire        s_tready,
@@ -31,6 +32,7 @@ module plane_ingest (
   ) u_check (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .s_tdata     (s_tdata),
     .s_tvalid    (s_tvalid),
     .s_tready    (s_tready),
@@ -67,11 +69,22 @@ module plane_ingest (
     end
   end
 
+  // WORD CLOCK
+  // The packing and write registers load only with beat_valid.
+  wire word_clk;
+
+  clock_gate u_cg_ingest_word (
+    .clk     (clk),
+    .en      (beat_valid),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
   // WORD PACKING
   reg [47:0] pack;
   wire       word_end = beat_valid & (beat_index[1:0] == 2'd3);
 
-  always @(posedge clk) begin
+  always @(posedge word_clk) begin
     if (beat_valid) begin
       pack <= {beat_data, pack[47:16]};
     end
@@ -104,7 +117,7 @@ module plane_ingest (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge word_clk) begin
     if (word_end) begin
       plane_addr  <= word_addr;
       plane_wdata <= {beat_data, pack};

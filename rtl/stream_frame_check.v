@@ -7,6 +7,7 @@ module stream_frame_check #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [15:0] s_tdata,
   input  wire        s_tvalid,
   input  wire        s_tready,
@@ -41,6 +42,20 @@ module stream_frame_check #(
     in_user_q <= s_tuser;
   end
 
+  // BEAT CLOCK
+  // Frame state, beat position and beat data change only with a beat in
+  // in_valid_q. beat_data alone loads at every edge without the gate, but
+  // the parents read it only with beat_valid, which follows an edge that had
+  // a beat and so loaded it.
+  wire beat_clk;
+
+  clock_gate u_cg_stream_beat (
+    .clk     (clk),
+    .en      (in_valid_q),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
   // FRAME STATE
   localparam BEAT_FINAL = BEATS - 1;
   localparam LINE_FINAL = LINES - 1;
@@ -67,7 +82,7 @@ module stream_frame_check #(
   wire       good     = framed & ~last_bad;
   wire       last     = good & line_end & (line_now == LINE_LAST);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame   <= 1'b0;
       ended      <= 1'b0;
@@ -87,8 +102,6 @@ module stream_frame_check #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid  <= 1'b0;
-      beat_index  <= {BEAT_BITS{1'b0}};
-      line_index  <= {LINE_BITS{1'b0}};
       frame_sof   <= 1'b0;
       frame_done  <= 1'b0;
       frame_error <= 1'b0;
@@ -97,14 +110,20 @@ module stream_frame_check #(
       frame_sof   <= starts;
       frame_done  <= last;
       frame_error <= last_bad | stray | intrudes;
-      if (good) begin
-        beat_index <= beat_now;
-        line_index <= line_now;
-      end
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_index <= {BEAT_BITS{1'b0}};
+      line_index <= {LINE_BITS{1'b0}};
+    end else if (good) begin
+      beat_index <= beat_now;
+      line_index <= line_now;
+    end
+  end
+
+  always @(posedge beat_clk) begin
     beat_data <= in_data_q;
   end
 
