@@ -210,7 +210,10 @@ module ahb_regs (
   assign access_data  = {dp_write_q, dp_addr_q, hwdata};
   assign access_abort = ~ready_sync;
 
-  always @(posedge hclk or negedge hresetn) begin
+  // Read data of the core shares the record's gated clock, further down.
+  wire read_data_clk;
+
+  always @(posedge read_data_clk or negedge hresetn) begin
     if (!hresetn) begin
       core_rdata_q <= 32'd0;
     end else if (access_done) begin
@@ -283,14 +286,32 @@ module ahb_regs (
       irq_status_q   <= 3'd0;
       irq_q          <= 1'b0;
       record_valid_q <= 1'b0;
-      record_q       <= 64'd0;
-      record_hold_q  <= 32'd0;
     end else begin
       irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
       irq_q        <= |(irq_status_q & irq_enable_q);
       if (record_load) begin
         record_valid_q <= 1'b1;
-        record_q       <= record_data[63:0];
+      end
+    end
+  end
+
+  // The read data of the core, the record and its held high word load only
+  // when a core access is done, a record arrives or the low word is read.
+  // The clock also runs during reset, as the register file's does.
+  clock_gate u_cg_ahb_read_data (
+    .clk     (hclk),
+    .en      (access_done | record_load | lo_read | ~hresetn),
+    .scan_en (scan_en),
+    .gclk    (read_data_clk)
+  );
+
+  always @(posedge read_data_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      record_q      <= 64'd0;
+      record_hold_q <= 32'd0;
+    end else begin
+      if (record_load) begin
+        record_q <= record_data[63:0];
       end
       if (lo_read) begin
         record_hold_q <= record_q[63:32];

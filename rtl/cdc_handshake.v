@@ -6,6 +6,7 @@ module cdc_handshake #(
 ) (
   input  wire                      src_clk,
   input  wire                      src_rst_n,
+  input  wire                      scan_en,
   input  wire                      src_send,
   input  wire [DATA_WIDTH-1:0]     src_data,
   input  wire                      src_abort,
@@ -74,8 +75,18 @@ module cdc_handshake #(
   end
 
   // Held data has no reset, so a source reset cannot change it while the
-  // destination may still be taking it.
-  always @(posedge src_clk) begin
+  // destination may still be taking it. It loads only when a request goes
+  // out, so its clock is gated by the same condition.
+  wire hold_clk;
+
+  clock_gate u_cg_cdc_hold (
+    .clk     (src_clk),
+    .en      (src_send & src_free),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
     if (src_send & src_free) begin
       hold_q <= src_data;
     end

@@ -219,7 +219,11 @@ module core_ctrl (
   assign analysis_start = pair_start & analyze_ok;
   assign capture        = (phase_q == P_INGEST);
 
-  always @(posedge clk or negedge rst_n) begin
+  // The pairing registers share the gated clock of the record and the event
+  // counters, further down.
+  wire frame_clk;
+
+  always @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count_q     <= 8'd0;
       pair_frame_q      <= 8'd0;
@@ -405,11 +409,46 @@ module core_ctrl (
     end
   end
 
+  // Error and cut flags can load in any phase.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_q       <= 1'b0;
-      timeout_q     <= 1'b0;
-      budget_cut_q  <= 1'b0;
+      error_q      <= 1'b0;
+      timeout_q    <= 1'b0;
+      budget_cut_q <= 1'b0;
+    end else begin
+      if (analysis_start) begin
+        error_q      <= 1'b0;
+        timeout_q    <= 1'b0;
+        budget_cut_q <= 1'b0;
+      end
+      if (ingest_error) begin
+        error_q <= 1'b1;
+      end
+      if (ingest_timeout & ~ingest_error) begin
+        timeout_q <= 1'b1;
+      end
+      if (pass_done & pass_cut) begin
+        budget_cut_q <= 1'b1;
+      end
+    end
+  end
+
+  // The other results and the run counters load only at the start of an
+  // analysis, in a phase after the ingest or on an engine count, so their
+  // clock stops while the core waits or ingests. Like the configuration
+  // clocks, the gates of registers with a reset also open during reset.
+  wire analysis_clk;
+
+  clock_gate u_cg_ctrl_analysis (
+    .clk     (clk),
+    .en      (analysis_start | (phase_q[2:1] != 2'b00) | eng_pair_cycle | eng_pair_slot | eng_turn_cycle |
+              eng_tail_cycle | fit_start | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (analysis_clk)
+  );
+
+  always @(posedge analysis_clk or negedge rst_n) begin
+    if (!rst_n) begin
       face_valid_q  <= 1'b0;
       face_x_q      <= 8'd0;
       face_y_q      <= 7'd0;
@@ -435,22 +474,10 @@ module core_ctrl (
       region_q      <= 3'd0;
     end else begin
       if (analysis_start) begin
-        error_q        <= 1'b0;
-        timeout_q      <= 1'b0;
-        budget_cut_q   <= 1'b0;
         face_valid_q   <= 1'b0;
         eye_valid_q[0] <= 1'b0;
         eye_valid_q[1] <= 1'b0;
         region_q       <= 3'd0;
-      end
-      if (ingest_error) begin
-        error_q <= 1'b1;
-      end
-      if (ingest_timeout & ~ingest_error) begin
-        timeout_q <= 1'b1;
-      end
-      if (pass_done & pass_cut) begin
-        budget_cut_q <= 1'b1;
       end
       if ((phase_q == P_FACE) & pass_done) begin
         face_valid_q <= face_found;
@@ -518,10 +545,16 @@ module core_ctrl (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_q    <= 64'd0;
       result_push <= 1'b0;
     end else begin
       result_push <= (phase_q == P_OUTPUT);
+    end
+  end
+
+  always @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_q <= 64'd0;
+    end else begin
       if (phase_q == P_OUTPUT) begin
         record_q[7:0]   <= face_ok ? face_x_q : 8'd0;
         record_q[14:8]  <= face_ok ? face_y_q : 7'd0;
@@ -591,7 +624,7 @@ module core_ctrl (
   wire frame_dropped = pair_start & ~frame_count_q[0] & enable_sync & ~analyze_ok;
   wire [1:0] error_events = {1'b0, plane_error} + {1'b0, frame_error} + {1'b0, pairing_error};
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge analysis_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_pair_cycles_q <= 22'd0;
       run_pair_slots_q  <= 22'd0;
@@ -625,7 +658,7 @@ module core_ctrl (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       perf_pair_cycles_q <= 22'd0;
       perf_pair_slots_q  <= 22'd0;
@@ -651,16 +684,33 @@ module core_ctrl (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_dropped_q   <= 1'b0;
-      record_dropped_q  <= 1'b0;
-      error_events_q    <= 2'd0;
-      frames_dropped_q  <= 24'd0;
-      records_dropped_q <= 24'd0;
-      stream_errors_q   <= 24'd0;
+      frame_dropped_q  <= 1'b0;
+      record_dropped_q <= 1'b0;
+      error_events_q   <= 2'd0;
     end else begin
       frame_dropped_q  <= frame_dropped;
       record_dropped_q <= result_push & result_dropped;
       error_events_q   <= error_events;
+    end
+  end
+
+  // The pairing registers load on a start of frame or while a pair is open,
+  // the record and the performance registers in the output phase, and the
+  // event counters on a registered event. That is a few cycles a frame.
+  clock_gate u_cg_ctrl_frame (
+    .clk     (clk),
+    .en      (any_sof | pair_open_q | (phase_q == P_OUTPUT) | frame_dropped_q | record_dropped_q |
+              (error_events_q != 2'd0) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_dropped_q  <= 24'd0;
+      records_dropped_q <= 24'd0;
+      stream_errors_q   <= 24'd0;
+    end else begin
       if (frame_dropped_q) begin
         frames_dropped_q <= frames_dropped_q + 24'd1;
       end
@@ -756,8 +806,18 @@ module core_ctrl (
     end
   end
 
-  // Table request and response data need no reset.
-  always @(posedge clk) begin
+  // Table request and response data need no reset. They load only on a
+  // request from the crossing or at the end of a table read.
+  wire table_clk;
+
+  clock_gate u_cg_ctrl_table (
+    .clk     (clk),
+    .en      (access_load | (table_state_q == T_READ)),
+    .scan_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  always @(posedge table_clk) begin
     if ((table_state_q == T_IDLE) & access_load) begin
       table_we      <= access_write;
       table_addr    <= access_word[9:1];

@@ -502,6 +502,7 @@ module dms_eye #(
   result_port u_result_port (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (result_push),
     .push_data (result_data),
     .dropped   (result_dropped),
@@ -554,6 +555,7 @@ module dms_eye #(
   ) u_cdc_access (
     .src_clk      (hclk),
     .src_rst_n    (hresetn),
+    .scan_en      (scan_en),
     .src_send     (access_send),
     .src_data     (access_data),
     .src_abort    (access_abort),
@@ -576,6 +578,7 @@ module dms_eye #(
   ) u_cdc_commit (
     .src_clk      (hclk),
     .src_rst_n    (hresetn),
+    .scan_en      (scan_en),
     .src_send     (commit_send),
     .src_data     (commit_data),
     .src_abort    (commit_abort),
@@ -600,6 +603,7 @@ module dms_eye #(
   ) u_cdc_record (
     .src_clk      (clk_core),
     .src_rst_n    (rst_n),
+    .scan_en      (scan_en),
     .src_send     (record_send),
     .src_data     (record_data),
     .src_abort    (1'b0),

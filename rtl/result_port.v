@@ -2,6 +2,7 @@
 module result_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        push,
   input  wire [63:0] push_data,
   output wire        dropped,
@@ -26,7 +27,19 @@ module result_port (
   assign valid   = count_q[1] | count_q[0];
   assign data    = read_q ? slot1_q : slot0_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The slots load only on an accepted push, and their clock also runs
+  // during reset so that a simulator without a reset edge at time zero still
+  // clears them.
+  wire slot_clk;
+
+  clock_gate u_cg_result_slots (
+    .clk     (clk),
+    .en      (accept | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot0_q <= 64'd0;
       slot1_q <= 64'd0;
