@@ -75,8 +75,8 @@ module cdc_handshake #(
   end
 
   // Held data has no reset, so a source reset cannot change it while the
-  // destination may still be taking it. It loads only when a request goes
-  // out, so its clock is gated by the same condition.
+  // destination may still be taking it. It loads when a request goes out,
+  // and the gate on its clock is that load enable.
   wire hold_clk;
 
   clock_gate u_cg_cdc_hold (
@@ -87,9 +87,7 @@ module cdc_handshake #(
   );
 
   always @(posedge hold_clk) begin
-    if (src_send & src_free) begin
-      hold_q <= src_data;
-    end
+    hold_q <= src_data;
   end
 
   assign src_response = dst_response;
