@@ -263,6 +263,7 @@ module dms_eye #(
   plane_ingest u_plane_ingest (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .s_tdata     (s_axis_plane_tdata),
     .s_tvalid    (s_axis_plane_tvalid),
     .s_tready    (core_ready),
@@ -281,6 +282,7 @@ module dms_eye #(
     .clk               (clk_core),
     .band_clk          (resampler_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .s_tdata           (s_axis_frame_tdata),
     .s_tvalid          (s_axis_frame_tvalid),
     .s_tready          (core_ready),
@@ -353,8 +355,9 @@ module dms_eye #(
 
   // PUPIL FITS AND GAZE
   pupil_gradient u_pupil_gradient (
-    .clk        (clk_core),
+    .clk_free   (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (grad_start),
     .patch_x    (patch_x),
     .patch_y    (patch_y),
@@ -371,6 +374,7 @@ module dms_eye #(
   iris_projection u_iris_projection (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (grad_start),
     .grad_valid (grad_valid),
     .grad_y     (grad_y),
@@ -383,6 +387,7 @@ module dms_eye #(
     .clk               (clk_core),
     .lane_clk          (pupil_lanes_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .start             (fit_start),
     .patch_x           (patch_x),
     .patch_y           (patch_y),
@@ -502,6 +507,7 @@ module dms_eye #(
   result_port u_result_port (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (result_push),
     .push_data (result_data),
     .dropped   (result_dropped),
@@ -554,6 +560,7 @@ module dms_eye #(
   ) u_cdc_access (
     .src_clk      (hclk),
     .src_rst_n    (hresetn),
+    .scan_en      (scan_en),
     .src_send     (access_send),
     .src_data     (access_data),
     .src_abort    (access_abort),
@@ -576,6 +583,7 @@ module dms_eye #(
   ) u_cdc_commit (
     .src_clk      (hclk),
     .src_rst_n    (hresetn),
+    .scan_en      (scan_en),
     .src_send     (commit_send),
     .src_data     (commit_data),
     .src_abort    (commit_abort),
@@ -600,6 +608,7 @@ module dms_eye #(
   ) u_cdc_record (
     .src_clk      (clk_core),
     .src_rst_n    (rst_n),
+    .scan_en      (scan_en),
     .src_send     (record_send),
     .src_data     (record_data),
     .src_abort    (1'b0),
@@ -636,58 +645,63 @@ module dms_eye #(
   endgenerate
 
   sram_512x64 u_plane0 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (plane_req[0]),
-    .we    (plane_we[0]),
-    .addr  (plane_addr),
-    .wdata (plane_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (plane_rdata[0])
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (plane_req[0]),
+    .we      (plane_we[0]),
+    .addr    (plane_addr),
+    .wdata   (plane_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (plane_rdata[0])
   );
 
   sram_512x64 u_plane1 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (plane_req[1]),
-    .we    (plane_we[1]),
-    .addr  (plane_addr),
-    .wdata (plane_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (plane_rdata[1])
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (plane_req[1]),
+    .we      (plane_we[1]),
+    .addr    (plane_addr),
+    .wdata   (plane_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (plane_rdata[1])
   );
 
   sram_512x64 u_plane2 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (plane_req[2]),
-    .we    (plane_we[2]),
-    .addr  (plane_addr),
-    .wdata (plane_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (plane_rdata[2])
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (plane_req[2]),
+    .we      (plane_we[2]),
+    .addr    (plane_addr),
+    .wdata   (plane_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (plane_rdata[2])
   );
 
   sram_512x64 u_plane3 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (plane_req[3]),
-    .we    (plane_we[3]),
-    .addr  (plane_addr),
-    .wdata (plane_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (plane_rdata[3])
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (plane_req[3]),
+    .we      (plane_we[3]),
+    .addr    (plane_addr),
+    .wdata   (plane_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (plane_rdata[3])
   );
 
   sram_512x64 u_plane4 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (plane_req[4]),
-    .we    (plane_we[4]),
-    .addr  (plane_addr),
-    .wdata (plane_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (plane_rdata[4])
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (plane_req[4]),
+    .we      (plane_we[4]),
+    .addr    (plane_addr),
+    .wdata   (plane_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (plane_rdata[4])
   );
 
   // EYE MEMORY
@@ -706,37 +720,40 @@ module dms_eye #(
   assign eye_wdata = phase_grad ? grad_eye_wdata : resampler_eye_wdata;
 
   sram_512x64 u_eye (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (eye_req),
-    .we    (eye_we),
-    .addr  (eye_addr),
-    .wdata (eye_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (eye_rdata)
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (eye_req),
+    .we      (eye_we),
+    .addr    (eye_addr),
+    .wdata   (eye_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (eye_rdata)
   );
 
   // INTEGRAL MEMORIES
   sram_512x64 u_int0 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (int0_req),
-    .we    (int0_we),
-    .addr  (int0_addr),
-    .wdata (int0_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (int0_rdata)
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (int0_req),
+    .we      (int0_we),
+    .addr    (int0_addr),
+    .wdata   (int0_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (int0_rdata)
   );
 
   sram_512x64 u_int1 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (int1_req),
-    .we    (int1_we),
-    .addr  (int1_addr),
-    .wdata (int1_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (int1_rdata)
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (int1_req),
+    .we      (int1_we),
+    .addr    (int1_addr),
+    .wdata   (int1_wdata),
+    .wmask   ({64{1'b1}}),
+    .rdata   (int1_rdata)
   );
 
   // FEATURE MEMORIES
@@ -752,27 +769,29 @@ module dms_eye #(
   sram_512x64 #(
     .MASKED (1)
   ) u_feat0 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (feat0_req),
-    .we    (feat_we),
-    .addr  (feat0_addr),
-    .wdata (feat_wdata),
-    .wmask (feat_wmask),
-    .rdata (feat0_rdata)
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (feat0_req),
+    .we      (feat_we),
+    .addr    (feat0_addr),
+    .wdata   (feat_wdata),
+    .wmask   (feat_wmask),
+    .rdata   (feat0_rdata)
   );
 
   sram_512x64 #(
     .MASKED (1)
   ) u_feat1 (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .req   (feat1_req),
-    .we    (feat_we),
-    .addr  (feat1_addr),
-    .wdata (feat_wdata),
-    .wmask (feat_wmask),
-    .rdata (feat1_rdata)
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (feat1_req),
+    .we      (feat_we),
+    .addr    (feat1_addr),
+    .wdata   (feat_wdata),
+    .wmask   (feat_wmask),
+    .rdata   (feat1_rdata)
   );
 
 endmodule
