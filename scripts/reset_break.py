@@ -5,10 +5,10 @@ import re
 import shutil
 import sys
 
-# The result queue's head valid flop loses its reset, so res_valid starts
-# unknown and stays so, as nothing loads that flop while no record arrives.
+# The result port's slot count loses its reset, so res_valid starts unknown
+# and stays so, as the count moves only when a record arrives or leaves.
 TARGET = "result_port.v"
-LINE = re.compile(r"^\s*head_valid_q\s*<=\s*1'b0;\s*$")
+LINE = re.compile(r"^\s*count_q\s*<=\s*2'd0;\s*$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("output")
@@ -36,5 +36,5 @@ for path in args.sources:
     copies.append(copy)
 
 if removed != 1:
-    sys.exit(f"reset_break: the reset of head_valid_q was not found in {TARGET}")
+    sys.exit(f"reset_break: the reset of count_q was not found in {TARGET}")
 print(" ".join(copies))
