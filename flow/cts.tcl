@@ -273,7 +273,7 @@ dict for {street members} $gates {
       place_at $gate_inst $x $y
       $iterm disconnect
       $iterm connect $feed
-      dict set branches [$gate_inst getName] [list [$gate_inst getName]/CLK [$gate_inst findITerm GCLK] 0.0]
+      dict set branches [$gate_inst getName] [list {} [$gate_inst findITerm GCLK] 0.0]
       puts [format "cts: gate %s with %d registers at %.1f %.1f on feed %d" [$gate_inst getName] $registers $x $y $group]
     }
   }
@@ -408,7 +408,9 @@ puts "cts: $resized trunk buffers made smaller"
 # The trunk reaches every tap and gate input at nearly the same time, but the
 # trees below them differ by up to a level. Each branch whose mean arrival
 # lies more than the tolerance before the latest one gets buffers in front of
-# its input; an SRAM tap aims at the SRAM target before the latest.
+# its input; an SRAM tap aims at the SRAM target before the latest. A gate
+# gets them behind its output, where they stop with its clock and leave the
+# gate's own clock pin, at which its enable is timed, where it was.
 proc branch_mean {output} {
   set pins [clock_pins [$output getNet]]
   set step [expr {max(1, [llength $pins] / 32)}]
@@ -437,7 +439,15 @@ dict for {name branch} $branches {
   set mean [dict get $means $name]
   set start $mean
   for {set round 0} {$round < $clock_pads_max && $mean < $latest - $early - $clock_balance_tolerance} {incr round} {
-    insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $entry] -buffer_name clock_pad -net_name clock_pad
+    if {$entry eq ""} {
+      set loads {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+      }
+      insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $loads] -buffer_name clock_pad -net_name clock_pad
+    } else {
+      insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $entry] -buffer_name clock_pad -net_name clock_pad
+    }
     incr pads
     estimate_parasitics -placement
     set mean [branch_mean $output]
