@@ -132,10 +132,19 @@ $(FLOW)/7_cts.odb: $(FLOW)/7_cts.key
 
 cts: $(FLOW)/7_cts.odb
 
+# The clock targets are judged on the routed layout with its extracted
+# parasitics. The tree stage's estimate from placement reads 0.6 to 1.4 ns
+# later on the long gate nets, and is printed as an early look only.
 CLOCK_REPORT := $(REPORTS)/clock_tree.rpt
+CLOCK_ESTIMATE := $(REPORTS)/clock_tree_cts.rpt
 
-$(CLOCK_REPORT): $(FLOW)/7_cts.odb scripts/clock_tree_report.tcl
-	@CLOCK_DEF=$(abspath $(FLOW)/7_cts.def) $(call run_view,scripts/clock_tree_report.tcl,$@) \
+$(CLOCK_ESTIMATE): $(FLOW)/7_cts.odb scripts/clock_tree_report.tcl
+	@CLOCK_ESTIMATE=1 CLOCK_DEF=$(abspath $(FLOW)/7_cts.def) $(call run_view,scripts/clock_tree_report.tcl,$@) \
+	  ; status=$$?; grep -h "^clock_tree_report" $@; exit $$status
+
+$(CLOCK_REPORT): $(FLOW)/9_finish.odb scripts/clock_tree_report.tcl
+	@CLOCK_DEF=$(abspath $(FLOW)/9_finish.def) CLOCK_SPEF=$(abspath $(FLOW)/9_finish.spef) \
+	  $(call run_view,scripts/clock_tree_report.tcl,$@) \
 	  ; status=$$?; grep -h "^clock_tree_report" $@; exit $$status
 
 # The room for the late changes on the sites' clock leaves is counted as soon
@@ -144,7 +153,7 @@ eco-room: $(FLOW)/7_cts.odb scripts/eco_room.tcl
 	@ECO_DEF=$(abspath $(FLOW)/7_cts.def) $(call run_view,scripts/eco_room.tcl,$(REPORTS)/eco_room.log) \
 	  ; status=$$?; grep -h "^eco_room" $(REPORTS)/eco_room.log; exit $$status
 
-clock-report: $(CLOCK_REPORT) eco-room
+clock-report: $(CLOCK_ESTIMATE) $(CLOCK_REPORT) eco-room
 
 # ROUTING
 $(FLOW)/8_route.key: $(FLOW)/7_cts.odb FORCE
