@@ -16,7 +16,9 @@ run_synth = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(1) 
 
 # PLACE AND ROUTE
 # $(call run_stage,SCRIPT,LOG)
-run_stage = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
+# The finish stage extracts the routed layout with OpenROAD, the sign-off's
+# extraction, named to it in EXTRACT_TOOL.
+run_stage = EXTRACT_TOOL=$(VIEW_TOOL) $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
 
 # OpenROAD reads no database of the place-and-route tool, so pictures and
 # checks read the DEF that each stage writes.
