@@ -130,6 +130,7 @@ set sram_clock_buffer sg13g2_buf_2
 set sram_clock_buffers_max 4
 set sram_clock_early_target 0.10     ;# ns before the register mean; one buffer adds about 0.3 ns
 set hold_margin 0.1
+set hold_eco_margin 0.03            ;# ns of hold on the extracted routed block, below which the finish stage repairs
 set hold_buffer_percent 10
 
 # ROUTING
