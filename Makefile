@@ -207,8 +207,8 @@ power-sources: $(ROUTED).odb scripts/power_sources.py
 	@python3 scripts/power_sources.py $(ROUTED).def signoff/$(TOP).sources.toml
 
 # KIT'S EXTRA DRC RULES
-# The release run leaves the kit's extra DRC rules out at this size. This runs
-# them alone on the base GDS, on six cores for about an hour and a half.
+# The release run leaves the kit's extra DRC rules out at this size. These run
+# them alone on the GDS of each revision, for about an hour and a half each.
 drc-extra: $(FLOW)/dms_eye.gds
 	signoff run signoff/$(TOP)_drc_extra.toml -D build=$(BUILD) --only drc --out $(BUILD)/signoff_drc_extra
 
@@ -446,3 +446,13 @@ bench-lanes: $(BENCH_LANES:%=bench-lanes-%)
 
 $(LANE_RUNS): bench-lanes-%:
 	@$(sim_rtl) python3 scripts/bench_lanes.py $* $(BUILD)/bench_lanes/$* $(RTL_FILES) $(BENCH_LANES_FLAGS)
+
+# KIT'S EXTRA DRC RULES ON THE ECO REVISIONS
+.PHONY: drc-extra-glint drc-extra-bias
+drc-extra-glint: $(GLINT_FLOW)/dms_eye.gds
+	signoff run signoff/$(TOP)_drc_extra.toml -D build=$(BUILD) -D variant=drc-extra-glint -D syn=eco_glint/synth \
+	  -D layout=eco_glint/flow -D routed=eco_glint/flow/eco_glint --only drc --out $(BUILD)/signoff_drc_extra_glint
+
+drc-extra-bias: $(BIAS_FLOW)/dms_eye.gds
+	signoff run signoff/$(TOP)_drc_extra.toml -D build=$(BUILD) -D variant=drc-extra-bias -D syn=eco_bias/synth \
+	  -D layout=eco_bias/flow -D routed=eco_bias/flow/eco_bias --only drc --out $(BUILD)/signoff_drc_extra_bias
