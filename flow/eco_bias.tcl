@@ -101,19 +101,40 @@ proc insert_before {inst pin master name input connections} {
   return $new
 }
 
-# A spare flop of SITE becomes register SOURCE, taking the lowest spare that
-# the glint change left: it takes the register's
-# name and D (connected later where DATA is empty), and keeps its clock leaf,
-# reset and place in the scan chain.
-proc reuse_spare {site source polarity {data ""}} {
-  global spare_next
-  if {![info exists spare_next($site)]} { set spare_next($site) 0 }
-  set spare NULL
-  while {$spare eq "NULL" && $spare_next($site) < 64} {
-    set spare [$::block findInst spare_${site}_flop_$spare_next($site)]
-    incr spare_next($site)
+# A net that reaches a port of the block, through buffers only: the Q of the
+# last flop of a scan chain drives scan_out so.
+proc drives_port {net} {
+  if {$net eq "NULL"} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [drives_port [[$inst findITerm X] getNet]]} { return 1 }
   }
-  if {$spare eq "NULL"} { stage_fail "no spare flop left at site $site" }
+  return 0
+}
+
+# A spare flop of SITE becomes register SOURCE: it takes the register's
+# name and D (connected later where DATA is empty), and keeps its clock leaf,
+# reset and place in the scan chain. The spares that the glint change left go
+# in order, but a spare that ends a scan chain goes first, so that a register
+# that keeps its reset takes it: a reset-free copy at a chain's end would
+# leave scan_out unknown after reset.
+proc reuse_spare {site source polarity {data ""}} {
+  global spare_order
+  if {![info exists spare_order($site)]} {
+    set ends {}
+    set others {}
+    for {set k 0} {$k < 64} {incr k} {
+      set spare [$::block findInst spare_${site}_flop_$k]
+      if {$spare eq "NULL"} continue
+      if {[drives_port [[$spare findITerm Q] getNet]]} { lappend ends $spare } else { lappend others $spare }
+    }
+    set spare_order($site) [concat $ends $others]
+  }
+  if {![llength $spare_order($site)]} { stage_fail "no spare flop left at site $site" }
+  set spare [lindex $spare_order($site) 0]
+  set spare_order($site) [lrange $spare_order($site) 1 end]
   set name [register_inst $source $polarity]
   $spare rename $name
   set d [$spare findITerm D]
@@ -145,6 +166,7 @@ proc encoded {flop polarity want name} {
 
 # A reused spare loses its reset: RESET_B goes to the tie cell's net.
 proc tie_reset {flop tie} {
+  if {[drives_port [[$flop findITerm Q] getNet]]} { stage_fail "reset-free [$flop getName] would end a scan chain" }
   set iterm [$flop findITerm RESET_B]
   touch [$iterm getNet]
   $iterm disconnect

@@ -140,7 +140,21 @@ proc encoded {flop polarity want name} {
 }
 
 # A reused spare loses its reset: RESET_B goes to the tie cell's net.
+# A net that reaches a port of the block, through buffers only: the Q of the
+# last flop of a scan chain drives scan_out so.
+proc drives_port {net} {
+  if {$net eq "NULL"} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [drives_port [[$inst findITerm X] getNet]]} { return 1 }
+  }
+  return 0
+}
+
 proc tie_reset {flop tie} {
+  if {[drives_port [[$flop findITerm Q] getNet]]} { stage_fail "reset-free [$flop getName] would end a scan chain" }
   set iterm [$flop findITerm RESET_B]
   touch [$iterm getNet]
   $iterm disconnect
