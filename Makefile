@@ -432,8 +432,9 @@ handoff: handoff-base handoff-glint handoff-bias
 # The whole bench, every frame of every case against the model's records, on
 # the RTL built with the 4 lanes of the build and with 7, 9 and 12, which do
 # not divide 64, so the last pupil pass is merged. The builder clock checker
-# runs with it, in CI and in make signoff, at about a minute and a half a lane
-# count.
+# and the gate checkers run with it, in CI and in make signoff, at five to six
+# minutes a lane count since the clock gates of release 1.1, most of it the
+# run of every case.
 # BENCH_LANES_FLAGS=--cases=DIR runs the bench on other case files.
 BENCH_LANES := 4 7 9 12
 BENCH_LANES_FLAGS ?=
