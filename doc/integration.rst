@@ -78,6 +78,8 @@ Power
 - The chip's TopMetal2 straps are expected to run horizontally across the block and to connect to every TopMetal1 strap they cross. The static IR drop figure of the block assumes feed points at those crossings, with a TopMetal2 pitch of 100 um per net: VDD rows at y = 50 + 100 k um and VSS rows 50 um above them, in block coordinates. scripts/power_sources.py writes those points from the routed DEF into signoff/dms_eye.sources.toml.
 - The block's share of the static drop is 3% per rail. The chip's own drop down to the feed points comes on top and must be budgeted at chip level.
 - The SRAM array supply (VDDARRAY) is joined to VDD inside the block.
+- From release 1.1 every unit's registers stop behind a clock gate while the unit is idle. At the workload run (one frame pair at 60 fps and its analysis) the block takes 5.55 mW at the typical corner, of it 3.42 mW in the clock network (run r12); most of it flows during the analysis, which opens the gates of the cascade, pupil and control units for a few per cent of the frame time, so the block's current steps up for that time and back while the streams come in.
+- In shift mode scan_en opens every clock gate, so a scan shift clocks all 8,318 scan flops in every cycle.
 
 Test
 ----

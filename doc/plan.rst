@@ -44,6 +44,8 @@ Targets
      - signals on Metal1 to Metal5, supply grid on Metal5 and TopMetal1, nothing on TopMetal2
    * - static IR drop
      - at most 3% per rail
+   * - power
+     - at most 24 mW at the bench's workload run, on the final netlist with extracted parasitics at the typical corner (release 1.1 on)
 
 Frame timing and analysis phases
 --------------------------------
@@ -330,8 +332,12 @@ SRAM read and hold budgets
 
 A_CLK to A_DOUT is 6.4 to 6.6 ns at the slow corner.
 With 0.26 ns of setup uncertainty and about 0.3 ns for the register's setup, 8.695 - 0.26 - 6.6 - 0.3 leaves about 1.5 ns for the wire to the read register under the pin edge, so no early clock tap is needed.
-The hold time of A_ADDR, A_DIN and A_BM is 0.85 to 1.05 ns at the slow corner against about 0.3 ns of clock-to-output, so about 730 written pins need about 0.8 ns of added delay.
-We close it with delay cells in hold repair, about 1,500 cells, because that keeps every flop on the rising edge and every scan chain on one edge.
+The hold time of A_ADDR, A_DIN and A_BM is 0.85 to 1.05 ns at the slow corner against about 0.3 ns of clock-to-output, so the 888 written pins (address, data and enables of all ten, masks of FEAT0 and FEAT1) need 0.6 to 0.9 ns of added delay; the unmasked memories tie their 512 mask pins high.
+We close it with delay cells in hold repair, because that keeps every flop on the rising edge and every scan chain on one edge.
+The macro's hold table falls with the data pin's slew (0.85 ns at 8 ps, 0.53 ns at 350 ps) and rises with the clock pin's, so sharp request registers ask for the most.
+The longest delay cell of the library, sg13g2_dlygate4sd3_1, gives 0.54 to 0.66 ns at the slow corner at these loads (sg13g2_dlygate4sd2_1 0.26 to 0.36 ns, sg13g2_dlygate4sd1_1 0.18 to 0.28 ns), and no other cell of the library gives more in one instance, so most pins take two cells and some three, with the 0.1 ns hold margin of the flow.
+A slower driver at each pin would lower the requirement, but no cell of the library has a transition near 0.35 ns at a single SRAM pin's load.
+Release 1.1 counts the chains on its routed layout (run r11): 873 pins with delay cells, 83 with one, 589 with two and 201 with three, 1,864 cells in all, against 1,778 at release 1.0; the count follows the pins and the margin, not the clock gates in front of the request registers.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -348,6 +354,9 @@ Its synthesis gives 37,174 cells, 782,941 um2 with every flop counted as its sca
 At 45% utilization and 1.5:1 that is a core of 5,075,478 um2, 2,759.04 x 1,840.86 um on the track and row grids, in a die of 2,784.00 x 1,863.54 um (5,188,095 um2).
 The floorplan now uses this outline as fixed.
 From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+
+Release 1.1 changed the RTL once after that freeze, for power: the release 1.0 power report gave 34.8 mW at the workload run against the goal of 24 mW, with 4,562 registers clocked in every cycle.
+The clock gates of that change (see Clock gates and power) are in commit a686ecf, which is the RTL freeze of release 1.1; the outline stays as fixed at release 1.0.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -405,12 +414,13 @@ Clocks and resets
 
 - clk_core enters at the north-east corner. A root buffer at the pin drives the trunk down the east channel to a branch buffer halfway between the centre lines of the two streets, and a corner buffer on each centre line feeds that street's middle buffer, about 1.3 mm to the west.
 - From the middle buffer the trunk splits as an H along the street's centre line to the quarters and eighths of the core width, so every tap of a street is reached through the same seven buffers and the same length of wire. Trunk buffers are sg13g2_buf_16, and the trunk is routed on Metal4 and Metal5 with double width and double spacing.
-- Each street has eight tap regions, each an eighth of the core width. A region with fewer than 64 sinks joins its neighbour towards the middle, and a region with more than 256 gets one tap for each band of its sinks. Every SRAM clock pin has a tap of its own beside the pin.
-- The clk_core clock gates are placed at the centre of their registers and hang on their own buffer beside the middle buffer of their street. The tree builder grows only the trees below the taps (sg13g2_buf_4 and sg13g2_buf_8) and below the gates (sg13g2_buf_4 to sg13g2_buf_16), in clusters of at most 8, the kit's fanout limit.
-- Each tap and gate gets sg13g2_buf_4 buffers in front of it until its mean arrival is within 0.07 ns of the latest branch, which is the largest gated tree (the cascade lanes). SRAM taps aim 0.10 ns earlier, and any early SRAM clock pin stays at or below 0.15 ns.
-- The latest branch sets the insertion delay. The builder grows the lanes' tree in 4 to 6 levels depending on placement, so the insertion delay can still move by about 0.1 ns between layouts. Over a tree-buffer distance of 700 to 1,200 um it read 2.83 to 2.93 ns at the clock-tree stage, against 2.68 to 3.09 ns for a tree grown whole from the pin.
+- Each street has eight tap regions, each an eighth of the core width. A region with fewer than 8 sinks joins its neighbour towards the middle, and a region with more than 256 gets one tap for each band of its sinks. Every SRAM clock pin has a tap of its own beside the pin. An eighth with more loads than the fanout limit gets buffers side by side from its quarter.
+- The clk_core clock gates are placed at the centre of their registers and hang, west to east in groups of up to eight, on gate feeds that the middle buffer's input drives, each at the centre of its group on the street's centre line. The tree builder grows only the trees below the taps and below the gates, in clusters of at most 8, the kit's fanout limit: with sg13g2_buf_4 and sg13g2_buf_8 below the taps and below gates of up to 64 registers, and up to sg13g2_buf_16 below larger gates, with a sg13g2_buf_16 at the top of each tree.
+- Taps, eighths and gate feeds take the smallest of sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 that keeps the slew at each of their loads within 0.08 ns at the slow corner, and an SRAM tap may take sg13g2_buf_2; the runs from the root to the quarters stay sg13g2_buf_16.
+- Each tap gets sg13g2_buf_2 pads in front of it, and each gate behind its output, until its mean arrival is within 0.07 ns of the latest branch, which is one of the largest gated trees (the cascade lanes or the pupil fit). Pads behind a gate stop with it, and the gate's own clock pin, at which its enable is timed, stays where the trunk puts it. SRAM taps aim 0.10 ns earlier, and any early SRAM clock pin stays at or below 0.15 ns.
+- The latest branch sets the insertion delay. Once most registers hang below gates, the trees below the taps are small and early, and the estimate from placement at the tree stage reads 0.6 to 1.4 ns later than the routed, extracted layout on the long gate nets, so the clock targets are judged on the routed layout (make clock-report); the stage's estimate is printed beside it.
 - hclk enters on the south edge beside the AHB pins and clocks only ``ahb_regs`` and its half of the crossings. The register file sits behind a register-write clock gate, and the tree builder grows hclk's tree from its port with that gate balanced inside it.
-- ``clock_gate`` cells (sg13g2_slgcp_1, scan enable on scan_en) stop the cascade lanes, the pupil lanes, the builder and the resampler when idle, and load the core shadow registers.
+- ``clock_gate`` cells (sg13g2_slgcp_1, scan enable on scan_en) stop every unit's registers while the unit is idle and load the core shadow registers (see Clock gates and power).
 - Every crossing is a two-flop ``sync_bit``, a ``reset_sync`` or data held under a four-phase handshake (``cdc_handshake``).
 
 Resets
@@ -426,6 +436,82 @@ hresetn is released in step with hclk, as AHB-Lite requires, and resets the hclk
 Its release is timed as recovery and removal against the AHB input budget, so the slave takes a transfer in the first cycle after reset.
 
 The effect of each reset alone is given in the interface description.
+
+The synchronized core reset reaches its some 7,900 reset pins through the buffers that repair grows after placement: chains of up to about 15 buffers, most of them sg13g2_buf_1 at the fanout limit of 8.
+It stays so rather than a tree built by query: it releases once per reset and never toggles in the workload, so it costs no power; any tree needs about a thousand leaf buffers for the fanout limit alone; and it is timed as recovery and removal at every corner, with its worst recovery slack +2.317 ns at the slow corner (u_reset_sync.stage2 to u_plane_ingest.u_check.frame_sof) and its worst removal slack +0.392 ns at the fast corner (to u_pupil_gradient.return_valid[2]), on the sign-off parasitics of release 1.1 (run r12).
+
+Clock gates and power
+~~~~~~~~~~~~~~~~~~~~~
+
+At release 1.0, 4,562 of the 8,139 registers took their clock in every cycle, although the workload run spends 1.92 M of its 2.06 M cycles in ingest, where most units wait.
+Release 1.1 gives every unit's registers a gate of its own, so that only the stream inputs, the synchronizers, the budget counter and the gates' own state flops run free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - enable
+     - registers
+     - open in the workload run
+   * - ``pupil_gradient``
+     - ``u_cg_gradient``
+     - start, busy, and 7 cycles after done or reset
+     - 721
+     - 0.05%
+   * - ``iris_projection``
+     - ``u_cg_projection``
+     - start, a gradient, or reset
+     - 51
+     - 0.04%
+   * - ``pupil_fit``
+     - ``u_cg_fit``
+     - start, busy, and 31 cycles after done or reset
+     - 606
+     - 0.6%
+   * - each of the ten SRAM wrappers
+     - ``u_cg_sram_request``, ``u_cg_sram_read``
+     - the request; a macro access at the edge before, or reset
+     - 73 (137 with masks) and 64
+     - 0.05% (PLANE), 0.2% (EYE), 4.8% (INT), under 1% (FEAT)
+   * - ``plane_ingest``
+     - ``u_check.u_cg_stream_beat``, ``u_cg_ingest_word``
+     - a registered beat
+     - 46 and 121
+     - 0.5%
+   * - ``eye_resampler``
+     - ``u_check.u_cg_stream_beat``, ``u_cg_resampler_region``, ``u_cg_resampler_word``
+     - a registered beat; a pushed or pending word
+     - 50, 27 and 146
+     - 2%, 2% and 0.02%
+   * - ``core_ctrl``
+     - ``u_cg_ctrl_analysis``, ``u_cg_ctrl_frame``, ``u_cg_ctrl_table``
+     - analysis phases and engine counts; frame starts, pairing, output and events; table accesses
+     - 211, 292 and 75
+     - 5.5%, 17 edges, 0.1%
+   * - ``result_port``
+     - ``u_cg_result_slots``
+     - a record accepted, or reset
+     - 128
+     - 15 edges
+   * - ``cdc_handshake`` (three)
+     - ``u_cg_cdc_hold``
+     - the held data's load
+     - 45, 98 and 65
+     - 0.1% of hclk, 1 and 3 edges
+   * - ``ahb_regs``
+     - ``u_cg_ahb_read_data``
+     - an access done, a record load or a local read, or reset
+     - 128
+     - 0.1% of hclk
+
+Each gate's enable holds every load condition of its registers, so that a closed gate only stops registers that would load their own value, or, where a register would follow an input while its unit is idle, a value that no reader takes before it is loaded again; the argument is written beside each gate.
+Units with a pipeline keep their gate open for the pipeline's depth after done, and gates open in reset where registers would otherwise keep a reset value only on a free clock.
+Enables come from registers through at most three or four levels of logic, since they are timed at the gate's own clock pin, which the trunk reaches before the registers behind it; at release 1.1 the least setup slack of a gate enable was 1.5 ns at the tree stage.
+The gate checkers (tb/dms_eye_gate_checker_pupil.sv, _mem.sv and _ctrl.sv) count each new gate's clock edges while its unit is idle by the unit's own state; the lane bench binds them with the builder clock checker and fails a run on any edge while idle, on a gate that no checker names, or on a gate that is never seen idle.
+
+Power is signed off on the final netlist with extracted parasitics at the typical corner, with the activity of the bench's workload run (one frame pair at 60 fps and its analysis, 2.06 M clk_core cycles).
+The macros count as their Liberty gives them: 0.057 mW for all ten at release 1.0, from their read and write energies and leakage at the rate the workload run accesses them, which is a few per cent of the cycles for INT and under one per cent for the others.
 
 Scan
 ----
@@ -456,6 +542,11 @@ The threshold plus the sign-extended EYE_BIAS is computed in 17 bits and saturat
 Face stages add zero.
 The sum enters stage_threshold_q through its existing load path, which keeps 3.0 ns of setup slack at the slow corner, so the one-cycle stage decision is unchanged.
 It reuses 24 spare flops and adds 134 gates.
+
+Release 1.1 made both changes again on the gated base, from the same patches and scripts.
+The window registers of ``pupil_gradient`` now sit behind the unit's gate, and so do their spare flops and the glint flops that reuse them; the patched unit clocks them from the same gated clock.
+A held copy without a reset never takes the spare flop that ends a scan chain, so that scan_out is known after reset in every revision.
+Glint adds 144 cells and reuses 35 spare flops, bias adds 147 and reuses 32, with no other instance moved (run r12).
 
 Verification
 ------------
