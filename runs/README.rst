@@ -118,3 +118,23 @@ Hold before the clock tree is with ideal clocks and is closed by the delay cells
      - 0
      - 37,164
      - r10_release.rst
+   * - r11
+     - b5e7c34 to 6170ce9 (steps a to d)
+     - power recovery: sized tree, clock gates in three groups, pads behind gates; each step to GDS and the sign-off's power group
+     - +0.987 to +0.642 (flow); +0.655 (sign-off, step d)
+     - 0
+     - +0.061 (flow); -0.021 (sign-off, step d, fast)
+     - 0
+     - 0
+     - 37,174 to 36,833
+     - r11_power_recovery.rst
+   * - r12
+     - 5f906ad
+     - make signoff --record from a fresh clone: SIGNOFF PASS for base, glint and bias; the routed bias netlist's reset check failed (fixed in a99e148)
+     - +0.656 base, +0.669 bias (sign-off, slow)
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 36,823
+     - r12_record.rst
