@@ -138,3 +138,13 @@ Hold before the clock tree is with ideal clocks and is closed by the delay cells
      - 0
      - 36,823
      - r12_record.rst
+   * - r13
+     - ea3f8b5
+     - release 1.1: make signoff --release from a fresh clone, SIGNOFF PASS for base, glint and bias, own scripts passed
+     - +0.656 base, +0.671 bias (sign-off, slow)
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 36,823
+     - r13_release.rst
