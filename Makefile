@@ -1,7 +1,23 @@
 include tools/tools.mk
 
 DESIGN_JSON ?= design.json
+
+# PRODUCT
+# One set of flow scripts builds both products: dms_eye, the full-size block,
+# and dms_eye_compact, the same netlist in three quarters of the area, whose
+# floor plan flow/compact.tcl sets. Each has its own build folder and its own
+# sign-off configurations, signoff/PRODUCT*.toml.
+PRODUCT ?= dms_eye
+ifeq ($(PRODUCT),dms_eye)
 BUILD ?= build
+FLOW_SETTINGS_EXTRA :=
+else ifeq ($(PRODUCT),dms_eye_compact)
+BUILD ?= build/compact
+FLOW_SETTINGS_EXTRA := flow/compact.tcl
+else
+$(error PRODUCT is dms_eye or dms_eye_compact, not $(PRODUCT))
+endif
+export FLOW_SETTINGS_EXTRA := $(if $(FLOW_SETTINGS_EXTRA),$(abspath $(FLOW_SETTINGS_EXTRA)))
 SYN := $(BUILD)/synth
 FLOW := $(BUILD)/flow
 REPORTS := $(FLOW)/reports
@@ -102,7 +118,7 @@ place: $(PLACED).odb
 
 # CHECKS OF THE PLACED DESIGN
 early: $(PLACED).odb
-	signoff run signoff/dms_eye.toml --early $(PLACED).def
+	signoff run signoff/$(PRODUCT).toml -D build=$(BUILD) --early $(PLACED).def
 
 check-floorplan: $(PLACED).odb
 	@PLACED_DEF=$(abspath $(PLACED).def) $(call run_view,scripts/check_placed.tcl,$(REPORTS)/check_placed.log) \
@@ -228,13 +244,13 @@ sea-reach: $(ROUTED).odb
 # POWER FEED POINTS
 # The sign-off's IR drop sources, from the routed TopMetal1 straps.
 power-sources: $(ROUTED).odb scripts/power_sources.py
-	@python3 scripts/power_sources.py $(ROUTED).def signoff/$(TOP).sources.toml
+	@python3 scripts/power_sources.py $(ROUTED).def signoff/$(PRODUCT).sources.toml
 
 # KIT'S EXTRA DRC RULES
 # The release run leaves the kit's extra DRC rules out at this size. These run
 # them alone on the GDS of each revision, for about an hour and a half each.
 drc-extra: $(FLOW)/dms_eye.gds
-	signoff run signoff/$(TOP)_drc_extra.toml -D build=$(BUILD) --only drc --out $(BUILD)/signoff_drc_extra
+	signoff run signoff/$(PRODUCT)_drc_extra.toml -D build=$(BUILD) --only drc --out $(BUILD)/signoff_drc_extra
 
 # SIGN-OFF
 # A clean rebuild to GDS, the sign-off command and the own checks. Every part
@@ -248,7 +264,7 @@ signoff:
 	$(MAKE) finish BUILD=$(BUILD)
 	$(MAKE) power-sources BUILD=$(BUILD)
 	@status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(PRODUCT).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) BUILD=$(BUILD) || status=1; \
 	$(MAKE) eco-glint-signoff BUILD=$(BUILD) || status=1; \
 	$(MAKE) eco-glint-checks BUILD=$(BUILD) || status=1; \
@@ -335,7 +351,7 @@ eco-glint-equiv: $(GLINT_FLOW)/eco_glint.odb
 	  $(call run_equiv,$(abspath $(GLINT_FLOW)/eco_glint.v),$(abspath $(GLINT)/equiv))
 
 eco-glint-signoff: eco-glint
-	signoff run signoff/dms_eye_glint.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(PRODUCT)_glint.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # The chains keep their order, and the reused spares are renamed, so the shift
 # takes the chain lengths from the netlist itself.
@@ -398,7 +414,7 @@ eco-bias-equiv: $(BIAS_FLOW)/eco_bias.odb
 	  $(call run_equiv,$(abspath $(BIAS_FLOW)/eco_bias.v),$(abspath $(BIAS)/equiv))
 
 eco-bias-signoff: eco-bias
-	signoff run signoff/dms_eye_bias.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(PRODUCT)_bias.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 eco-bias-checks: $(BIAS_FLOW)/eco_bias.odb
 	@mkdir -p $(BIAS)/checks
@@ -462,7 +478,7 @@ eco-closure-equiv: $(CLOSURE_FLOW)/eco_closure.odb
 	  $(call run_equiv,$(abspath $(CLOSURE_FLOW)/eco_closure.v),$(abspath $(CLOSURE)/equiv))
 
 eco-closure-signoff: eco-closure
-	signoff run signoff/dms_eye_closure.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(PRODUCT)_closure.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 eco-closure-checks: $(CLOSURE_FLOW)/eco_closure.odb
 	@$(sim_gates) python3 scripts/scan_shift.py $(CLOSURE_FLOW)/eco_closure.v $(CLOSURE)/checks/scan_shift
@@ -551,15 +567,15 @@ $(LANE_RUNS): bench-lanes-%:
 # KIT'S EXTRA DRC RULES ON THE ECO REVISIONS
 .PHONY: drc-extra-glint drc-extra-bias drc-extra-closure
 drc-extra-glint: $(GLINT_FLOW)/dms_eye.gds
-	signoff run signoff/$(TOP)_drc_extra.toml -D build=$(BUILD) -D variant=drc-extra-glint -D syn=eco_glint/synth \
+	signoff run signoff/$(PRODUCT)_drc_extra.toml -D build=$(BUILD) -D variant=drc-extra-glint -D syn=eco_glint/synth \
 	  -D layout=eco_glint/flow -D routed=eco_glint/flow/eco_glint --only drc --out $(BUILD)/signoff_drc_extra_glint
 
 drc-extra-bias: $(BIAS_FLOW)/dms_eye.gds
-	signoff run signoff/$(TOP)_drc_extra.toml -D build=$(BUILD) -D variant=drc-extra-bias -D syn=eco_bias/synth \
+	signoff run signoff/$(PRODUCT)_drc_extra.toml -D build=$(BUILD) -D variant=drc-extra-bias -D syn=eco_bias/synth \
 	  -D layout=eco_bias/flow -D routed=eco_bias/flow/eco_bias --only drc --out $(BUILD)/signoff_drc_extra_bias
 
 drc-extra-closure: $(CLOSURE_FLOW)/dms_eye.gds
-	signoff run signoff/$(TOP)_drc_extra.toml -D build=$(BUILD) -D variant=drc-extra-closure -D syn=eco_closure/synth \
+	signoff run signoff/$(PRODUCT)_drc_extra.toml -D build=$(BUILD) -D variant=drc-extra-closure -D syn=eco_closure/synth \
 	  -D layout=eco_closure/flow -D routed=eco_closure/flow/eco_closure --only drc --out $(BUILD)/signoff_drc_extra_closure
 
 # PICTURES

@@ -43,8 +43,12 @@ foreach lower [lrange $row_spans 0 end-1] upper [lrange $row_spans 1 end] {
     lappend streets [expr {([lindex $lower 2] + [lindex $upper 1]) / 2}]
   }
 }
-if {[llength $streets] != 2} { stage_fail "expected two streets between the macro rows, found [llength $streets]" }
-set streets [dict create south [lindex $streets 0] north [lindex $streets 1]]
+# Two streets are south and north; a third between them is the middle one.
+if {[llength $streets] ni {2 3}} { stage_fail "expected two or three streets between the macro rows, found [llength $streets]" }
+set street_names [dict get {2 {south north} 3 {south middle north}} [llength $streets]]
+set street_ys $streets
+set streets [dict create]
+foreach name $street_names y $street_ys { dict set streets $name $y }
 set east_x [expr {($macro_east + $macro_halo + [um [$core xMax]]) / 2}]
 set branch_y [expr {([dict get $streets south] + [dict get $streets north]) / 2}]
 set clock_port [$block findBTerm clk_core]
@@ -111,11 +115,20 @@ proc clock_pins {net} {
 }
 proc nearer_street {y} {
   global streets
-  expr {abs($y - [dict get $streets south]) < abs($y - [dict get $streets north]) ? "south" : "north"}
+  set best ""
+  dict for {name street_y} $streets {
+    if {$best eq "" || abs($y - $street_y) <= abs($y - [dict get $streets $best])} { set best $name }
+  }
+  return $best
 }
-set sinks [dict create south {} north {}]
-set macros [dict create south {} north {}]
-set gates [dict create south {} north {}]
+set sinks [dict create]
+set macros [dict create]
+set gates [dict create]
+foreach name $street_names {
+  dict set sinks $name {}
+  dict set macros $name {}
+  dict set gates $name {}
+}
 foreach iterm [[$clock_port getNet] getITerms] {
   set inst [$iterm getInst]
   if {[string match clock_trunk_* [$inst getName]]} continue

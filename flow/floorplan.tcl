@@ -55,6 +55,10 @@ if {[info exists core_width_frozen]} {
 set core_w [snap $core_w $track_pitch_x]
 set row_height [um [[[lindex [$db getLibs] 0] findSite $site] getHeight]]
 set core_h [snap [expr {$core_w / $core_aspect}] $row_height]
+if {[info exists core_height_frozen]} {
+  set core_h [snap $core_height_frozen $row_height]
+}
+set columns [expr {[info exists macro_layout] && $macro_layout eq "columns"}]
 set die_w [expr {$core_w + 2 * $die_margin_x}]
 set die_h [expr {$core_h + 2 * $die_margin_y}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_w $die_h] \
@@ -70,8 +74,18 @@ set core_ly [um [$core yMin]]
 set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 set core_h [expr {$core_uy - $core_ly}]
-set street [expr {($core_h - 4 * $macro_h - $spine_gap) / 2}]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, streets %.1f um" $die_w $die_h $core_w $core_h $street]
+if {$columns} {
+  # Two columns: the rows' bottoms follow from the street heights, from the
+  # south edge up, and the northmost street takes what is left.
+  set rows_count [expr {[llength $macro_rows] / 4}]
+  set street [expr {$core_h - $rows_count * $macro_h - $spine_gap}]
+  dict for {name height} $street_heights { set street [expr {$street - $height}] }
+  puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, streets %s and %.1f um" \
+    $die_w $die_h $core_w $core_h $street_heights $street]
+} else {
+  set street [expr {($core_h - 4 * $macro_h - $spine_gap) / 2}]
+  puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, streets %.1f um" $die_w $die_h $core_w $core_h $street]
+}
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, utilisation %.1f%%" \
   $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 if {$street < $street_min} {
@@ -81,17 +95,46 @@ if {$street < $street_min} {
 # MACROS
 # R4 sits on the south edge and R1 on the north edge; R3 and R2 stand back to
 # back in the middle, so each pin edge faces one of the two streets.
-set row_bottom [dict create \
-  R4 $core_ly \
-  R3 [expr {$core_ly + $macro_h + $street}] \
-  R2 [expr {$core_ly + 2 * $macro_h + $street + $spine_gap}] \
-  R1 [expr {$core_uy - $macro_h}]]
+if {$columns} {
+  # From the south edge up: a row on the edge, then each row above the
+  # street or spine below it; the last row ends on the north edge.
+  set y $core_ly
+  set heights [dict values $street_heights]
+  set row_bottom [dict create]
+  foreach {row slots faces gap} $macro_rows {
+    switch $gap {
+      edge   { }
+      spine  { set y [expr {$y + $spine_gap}] }
+      street {
+        if {[llength $heights]} {
+          set y [expr {$y + [lindex $heights 0]}]
+          set heights [lrange $heights 1 end]
+        } else {
+          set y [expr {$y + $street}]
+        }
+      }
+    }
+    dict set row_bottom $row $y
+    set y [expr {$y + $macro_h}]
+  }
+  if {abs($y - $core_uy) > 0.01} { stage_fail [format "the macro rows end at %.2f um, not on the core's north edge at %.2f" $y $core_uy] }
+} else {
+  set row_bottom [dict create \
+    R4 $core_ly \
+    R3 [expr {$core_ly + $macro_h + $street}] \
+    R2 [expr {$core_ly + 2 * $macro_h + $street + $spine_gap}] \
+    R1 [expr {$core_uy - $macro_h}]]
+}
 set placed {}
 foreach {row slots faces gap} $macro_rows {
   set spacing [expr {$gap eq "spine" ? $spine_channel : $macro_halo}]
   set orient [expr {$faces eq "north" ? "MX" : "R0"}]
   set y [snap_down [dict get $row_bottom $row] $track_pitch_y]
   set x [expr {$core_lx + $west_channel}]
+  if {$columns} {
+    # The west macro on the west channel, the east one on the east channel.
+    set spacing [expr {$core_w - $west_channel - $east_channel - 2 * $macro_w}]
+  }
   foreach wrapper $slots {
     if {$wrapper ne "-"} {
       set inst [$block findInst $wrapper.$macro_instance]
@@ -163,12 +206,21 @@ proc row_extent {row which} {
 }
 set street_north_lo [expr {[tcl::mathfunc::max {*}[row_extent R2 yMax]] + $macro_halo}]
 set street_north_hi [expr {[tcl::mathfunc::min {*}[row_extent R1 yMin]] - $macro_halo}]
-set zone_lo [expr {[tcl::mathfunc::max {*}[row_extent R4 xMax]] + $macro_halo}]
 set die_uy [um [[$block getDieArea] yMax]]
 set die_ux [um [[$block getDieArea] xMax]]
+if {$columns} {
+  # The south pin zone is the middle column's edge, between the halos of the
+  # south row's two macros.
+  set south_row [lindex $macro_rows 0]
+  set zone_lo [expr {[tcl::mathfunc::min {*}[row_extent $south_row xMax]] + $macro_halo + $pin_zone_margin}]
+  set zone_hi [expr {[tcl::mathfunc::max {*}[row_extent $south_row xMin]] - $macro_halo - $pin_zone_margin}]
+} else {
+  set zone_lo [expr {[tcl::mathfunc::max {*}[row_extent R4 xMax]] + $macro_halo}]
+  set zone_hi [expr {$die_ux - 20}]
+}
 set regions [dict create \
   north_street [list left "$street_north_lo-$street_north_hi"] \
-  pin_zone     [list bottom "$zone_lo-[expr {$die_ux - 20}]"] \
+  pin_zone     [list bottom "$zone_lo-$zone_hi"] \
   north_corner [list right "[expr {$die_uy - 120}]-[expr {$die_uy - 20}]"] \
   south_half   [list right "[expr {$core_ly + 40}]-[expr {$die_uy / 2}]"]]
 foreach {group edge region patterns} $port_groups {

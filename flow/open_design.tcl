@@ -1,7 +1,4 @@
 source [file join [file dirname [info script]] settings.tcl]
-if {[info exists ::env(FLOW_SETTINGS_EXTRA)] && $::env(FLOW_SETTINGS_EXTRA) ne ""} {
-  source $::env(FLOW_SETTINGS_EXTRA)
-}
 set_thread_count $thread_count
 
 define_corners {*}[dict keys $corner_libs]

@@ -18,6 +18,7 @@ set thread_count 8
 
 # FLOORPLAN
 set core_utilisation 0.45
+set utilisation_check {0.45 35.0 50.0}  ;# floorplan setting, and the range the placed core may reach
 set core_aspect 1.5                ;# width over height
 # The outline was fixed at RTL freeze from the synthesised cells with scan
 # flops (782,941 um2) and the ten macros (1,501,024 um2) at 45%: 5,075,478 um2.
@@ -204,3 +205,10 @@ set view_libs [dict create \
   slow    [dict get $corner_libs slow] \
   typical [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $platform/lib/${sram_master}_typ_1p20V_25C.lib] \
   fast    [dict get $corner_libs fast]]
+
+# PRODUCT
+# A derivative's own settings (make PRODUCT=dms_eye_compact names
+# flow/compact.tcl) follow these and set only what differs.
+if {[info exists ::env(FLOW_SETTINGS_EXTRA)] && $::env(FLOW_SETTINGS_EXTRA) ne ""} {
+  source $::env(FLOW_SETTINGS_EXTRA)
+}

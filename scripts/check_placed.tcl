@@ -35,8 +35,9 @@ set aspect [expr {$core_w / $core_h}]
 verdict aspect [expr {abs($aspect - $core_aspect) <= 0.01 * $core_aspect}] \
   [format "core %.1f x %.1f um, %.3f to 1 (target %.2f)" $core_w $core_h $aspect $core_aspect]
 set utilisation [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
-verdict utilisation [expr {$core_utilisation == 0.45 && $utilisation >= 35.0 && $utilisation <= 50.0}] \
-  [format "%.1f%% placed (floorplan setting %.0f%%, placed range 35%% to 50%%)" $utilisation [expr {100 * $core_utilisation}]]
+lassign $utilisation_check start low high
+verdict utilisation [expr {$core_utilisation == $start && $utilisation >= $low && $utilisation <= $high}] \
+  [format "%.1f%% placed (floorplan setting %.0f%%, placed range %.0f%% to %.0f%%)" $utilisation [expr {100 * $core_utilisation}] $low $high]
 
 # MACROS: ROWS, ORIENTATION AND KEEP-OUTS
 set expected 0
@@ -66,7 +67,7 @@ dict for {row values} $row_y {
 set rows_south_to_north [lmap {row slots faces gap} $macro_rows { lindex [dict get $row_y $row] 0 }]
 if {$rows_south_to_north ne [lsort -integer $rows_south_to_north]} { lappend wrong "rows are not in order from south to north" }
 verdict macro_count [expr {[llength $macros] == $expected && $expected == 10}] "[llength $macros] macros placed, $expected in the rows"
-verdict macro_rows [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong "; "] : "four rows, R0/MX with every pin edge facing its street"}]
+verdict macro_rows [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong "; "] : "[expr {[llength $macro_rows] / 4}] rows, R0/MX with every pin edge facing its street"}]
 
 set intruders {}
 foreach inst $macros {
@@ -97,6 +98,13 @@ set die [$block getDieArea]
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 set north_street [list [um [dict get $row_top R2]] [um [lindex [dict get $row_y R1] 0]]]
+if {[info exists macro_layout] && $macro_layout eq "columns"} {
+  # The middle column's stretch of the south edge, between the south row's macros.
+  set south_macros [lmap wrapper [lindex $macro_rows 1] { [$block findInst $wrapper.$macro_instance] getBBox }]
+  set zone [list [um [expr {[[lindex $south_macros 0] xMax]}]] [um [expr {[[lindex $south_macros 1] xMin]}]]]
+} else {
+  set zone [list [expr {$die_w / 2}] $die_w]
+}
 set misplaced {}
 set count 0
 foreach {group edge region patterns} $port_groups {
@@ -110,7 +118,7 @@ foreach {group edge region patterns} $port_groups {
       set side [expr {$x <= 0.5 ? "west" : $x >= $die_w - 0.5 ? "east" : $y <= 0.5 ? "south" : $y >= $die_h - 0.5 ? "north" : "inside"}]
       set within [switch $region {
         north_street { expr {$y > [lindex $north_street 0] && $y < [lindex $north_street 1]} }
-        pin_zone     { expr {$x > $die_w / 2} }
+        pin_zone     { expr {$x > [lindex $zone 0] && $x < [lindex $zone 1]} }
         north_corner { expr {$y > $die_h - 150} }
         south_half   { expr {$y < $die_h / 2} }
       }]
