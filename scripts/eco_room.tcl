@@ -47,6 +47,46 @@ proc clock_gate_of {net} {
   return ""
 }
 
+# FREE AREA NEAR THE SITES
+# A change of the full 300 cells, at the mean area of the block's cells, must
+# find free row area within the reach of the site's centre.
+set eco_cells_max 300
+if {[info exists ::env(ECO_CELLS_MAX)] && $::env(ECO_CELLS_MAX) ne ""} { set eco_cells_max $::env(ECO_CELLS_MAX) }
+set cell_count 0
+set cell_sum 0.0
+set placed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_fill* [$master getName]] || [$master isBlock]} continue
+  set box [$inst getBBox]
+  incr cell_count
+  set cell_sum [expr {$cell_sum + double([$box getDX]) * [$box getDY]}]
+  lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {!$cell_count} { give_up "no standard cells in $::env(ECO_DEF)" }
+set free_area_needed [expr {$eco_cells_max * $cell_sum / $cell_count / ($dbu * $dbu)}]
+proc overlap {lx ly ux uy box} {
+  lassign $box blx bly bux buy
+  set dx [expr {min($ux, $bux) - max($lx, $blx)}]
+  set dy [expr {min($uy, $buy) - max($ly, $bly)}]
+  expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}
+}
+proc free_area {x y reach} {
+  set lx [expr {$x - $reach}]
+  set ly [expr {$y - $reach}]
+  set ux [expr {$x + $reach}]
+  set uy [expr {$y + $reach}]
+  set area 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + [overlap $lx $ly $ux $uy [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]}]
+  }
+  foreach cell $::placed {
+    set area [expr {$area - [overlap $lx $ly $ux $uy $cell]}]
+  }
+  expr {$area / ($::dbu * $::dbu)}
+}
+
 # SITE REGISTERS, SPARES AND LEAVES
 set failures 0
 foreach {site kind pattern} $eco_sites {
@@ -102,12 +142,14 @@ foreach {site kind pattern} $eco_sites {
   set distance [expr {$eco_whitespace_reach * $dbu}]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
+    if {abs([$box getDX] - $eco_whitespace * $dbu) > 0.1 * $eco_whitespace * $dbu || abs([$box getDY] - $eco_whitespace * $dbu) > 0.1 * $eco_whitespace * $dbu} continue
     set d [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x, ([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]
     if {$d < $distance} {
       set distance $d
       set nearest $box
     }
   }
+  set free_room [free_area $centre_x $centre_y [expr {$eco_whitespace_reach * $dbu}]]
   set box_area 0.0
   set occupied 0
   if {$nearest ne ""} {
@@ -124,16 +166,16 @@ foreach {site kind pattern} $eco_sites {
   }
 
   if {$after} {
-    set ok [expr {[llength $spares] >= $free_needed}]
+    set ok [expr {[llength $spares] >= $free_needed && $free_room >= $free_area_needed}]
     if {!$ok} { incr failures }
-    puts [format "eco_room: %s %s after the changes: %d registers, %d spare flops left (need %d)" \
-      [expr {$ok ? "PASS" : "FAIL"}] $site [llength $registers] [llength $spares] $free_needed]
+    puts [format "eco_room: %s %s after the changes: %d registers, %d spare flops left (need %d), %.0f um2 free within %.0f um (need %.0f)" \
+      [expr {$ok ? "PASS" : "FAIL"}] $site [llength $registers] [llength $spares] $free_needed $free_room $eco_whitespace_reach $free_area_needed]
     continue
   }
-  set ok [expr {$room >= $needed && $box_area >= 0.9 * $eco_whitespace * $eco_whitespace && !$occupied}]
+  set ok [expr {$room >= $needed && $box_area >= 0.9 * $eco_whitespace * $eco_whitespace && !$occupied && $free_room >= $free_area_needed}]
   if {!$ok} { incr failures }
-  puts [format "eco_room: %s %s: %d registers on %d leaves (%d full), %d free sinks + %d spare flops = %d (need %d), whitespace %.0f um2 with %d cells in it" \
-    [expr {$ok ? "PASS" : "FAIL"}] $site [llength $registers] [dict size $leaves] $full $free [llength $spares] $room $needed $box_area $occupied]
+  puts [format "eco_room: %s %s: %d registers on %d leaves (%d full), %d free sinks + %d spare flops = %d (need %d), whitespace %.0f um2 with %d cells in it, %.0f um2 free within %.0f um (need %.0f)" \
+    [expr {$ok ? "PASS" : "FAIL"}] $site [llength $registers] [dict size $leaves] $full $free [llength $spares] $room $needed $box_area $occupied $free_room $eco_whitespace_reach $free_area_needed]
 }
 
 puts "eco_room: [expr {$failures ? "FAIL, $failures sites" : "PASS"}]"

@@ -57,6 +57,23 @@ set clusters [dict create]
 set masters [dict create]
 set sea_area 0.0
 set placed 0
+# A spare flop holds its value while D is its own Q, or a buffered copy of it
+# (repair may buffer the Q net of a chain's last flop towards scan_out).
+proc holds_own_value {inst} {
+  set q [[$inst findITerm Q] getNet]
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {$net eq $q} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set registers {}
 set broken {}
 set flop_clocks [dict create]
@@ -73,7 +90,7 @@ foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
       lassign [clock_of $inst] root gated
       dict incr flop_clocks "$root [expr {$gated ? "gated" : "free-running"}]"
-      if {[[$inst findITerm D] getNet] ne [[$inst findITerm Q] getNet]} { lappend broken "$name takes D from elsewhere" }
+      if {![holds_own_value $inst]} { lappend broken "$name takes D from elsewhere" }
     } elseif {![string match sg13g2_tie* [$master getName]]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
