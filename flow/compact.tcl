@@ -36,3 +36,33 @@ set pin_zone_margin 20.0           ;# um kept clear of the macros' halos at the 
 
 # The placed utilisation that the floor-plan check expects of the compact block.
 set utilisation_check {0.60 55.0 65.0}
+
+# ECO ROOM
+# The threshold site's clock leaf spans street C, and the placement pulled its
+# spares 500 um east of its registers, so the sites' spares are held in lines
+# beside their registers, as the sea's clusters are.
+set eco_spares_held 1
+set eco_spares_row_width 120.0      ;# um of spare cells in one row, four or five flops
+
+# SPARE-CELL SEA
+# The read registers under the pin edges lie inside the macros' halos; in the
+# narrow streets the nearest cluster can miss them, so they count for the
+# reach too.
+set sea_halo_registers 1
+# Registers move a few um after the clusters are placed: 104 um at a reach of
+# 100 um and 100.0 um at 95, so the clusters aim at 92.
+set sea_reach_placed 92.0
+# The bias change legalises about 110 gates at the threshold site, whose street
+# is full around a 30 um box: they spread 700 um, to -7.4 ns. Boxes of 45 um
+# hold each change's gates beside its site.
+set eco_whitespace 45.0
+
+# LATE CHANGES
+# The read data of the register file reaches hrdata through both changes and
+# the closure's spare multiplexer and buffer. In the compact block the port
+# buffers lie 150 to 300 um from the sites' boxes, so fanout buffers go beside
+# the loads they take over, and clusters near the bus outputs take the full set.
+set eco_fanout_at_loads 1
+set sea_rich_ports {hrdata* hreadyout hresp irq}
+set sea_port_spares {hrdata* irq}
+set sea_port_set {sg13g2_mux2_1 sg13g2_buf_2}

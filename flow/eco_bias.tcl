@@ -464,8 +464,11 @@ proc nearest_blockage {centre} {
   lassign $centre x y
   set best ""
   set distance 1e18
+  set side [expr {$::eco_whitespace * [$::block getDbUnitsPerMicron]}]
   foreach blockage [$::block getBlockages] {
     set box [$blockage getBBox]
+    # only the sites' boxes, never a macro's halo
+    if {abs([$box getDX] - $side) > 0.1 * $side || abs([$box getDY] - $side) > 0.1 * $side} continue
     set d [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y)}]
     if {$d < $distance} {
       set distance $d
@@ -531,6 +534,20 @@ foreach inst $added {
       set distance $d
       set nearest $centre
     }
+  }
+  # with eco_fanout_at_loads, beside the loads that it takes over instead
+  if {[info exists ::eco_fanout_at_loads] && $::eco_fanout_at_loads} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getInst] getPlacementStatus] eq "NONE"} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count} { set nearest [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]] }
   }
   $inst setLocation {*}$nearest
   $inst setPlacementStatus PLACED

@@ -233,6 +233,7 @@ foreach {site kind pattern} $eco_sites {
   if {$reserved eq ""} { stage_fail "ECO site $site: no room for its whitespace" }
   odb::dbBlockage_create $block {*}$reserved
   lappend keep_clear $reserved
+  dict set site_centres $site [list $centre_x $centre_y]
   puts [format "place_global: ECO site %s, %d registers, %d spare flops, %d spare gates, whitespace at %.1f %.1f" \
     $site [llength $registers] $spare_flops $gates [expr {[lindex $reserved 0] / double($dbu)}] [expr {[lindex $reserved 1] / double($dbu)}]]
 }
@@ -301,6 +302,17 @@ dict for {unit points} $rich_sum {
     set sum_y [expr {$sum_y + [lindex $point 1]}]
   }
   lappend rich_centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+# Clusters near the ports in sea_rich_ports take the full set too, for a
+# change that ends at an output port.
+if {[info exists sea_rich_ports]} {
+  foreach pattern $sea_rich_ports {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend rich_centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
 }
 
 # Registers within DISTANCE of a point, by clock.
@@ -412,12 +424,22 @@ for {set y [expr {[$core yMin] + $row_pitch / 2}]} {$y < [$core yMax]} {incr y $
 set lattice_points [llength $points]
 
 # A register beyond reach of every lattice point gets a cluster of its own.
-# Registers that the first placement left over a macro are not counted.
-set reach [expr {$sea_reach * $dbu}]
+# Registers that the first placement left over a macro are not counted, nor,
+# unless sea_halo_registers is set, those in its halo.
+set reach [expr {([info exists sea_reach_placed] ? $sea_reach_placed : $sea_reach) * $dbu}]
+set excluded $macro_boxes
+if {[info exists sea_halo_registers] && $sea_halo_registers} {
+  set excluded {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend excluded [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set placed_registers {}
 foreach register $sea_register_list {
   lassign $register rx ry
-  if {![overlaps [list $rx $ry [expr {$rx + 1}] [expr {$ry + 1}]] $macro_boxes]} { lappend placed_registers $register }
+  if {![overlaps [list $rx $ry [expr {$rx + 1}] [expr {$ry + 1}]] $excluded]} { lappend placed_registers $register }
 }
 set sea_register_list $placed_registers
 set nearest {}
@@ -493,15 +515,36 @@ set sea_cells 0
 set sea_flops 0
 set sea_rich 0
 set cluster 0
+# A read-back change ORs its term in behind an output port's buffer and
+# drives the port anew, so each port in sea_port_spares gets a multiplexer and
+# a buffer of its own just inside its pin.
+set first_port_cluster [llength $points]
+if {[info exists sea_port_spares]} {
+  set inset [expr {round(15.0 * $dbu)}]
+  foreach pattern $sea_port_spares {
+    foreach bterm [lsort [lmap term [$block getBTerms] { $term getName }]] {
+      if {![string match $pattern $bterm]} continue
+      set box [[lindex [[$block findBTerm $bterm] getBPins] 0] getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+      lappend points [list $x $y]
+    }
+  }
+}
+
 foreach point $points {
   lassign $point x y
   set masters [lindex $sea_kinds [expr {$cluster % [llength $sea_kinds]}]]
   set leaves [list [leaf_near $x $y $reach]]
+  if {$cluster >= $first_port_cluster} {
+    set masters $sea_port_set
+    set leaves {}
+  }
   set rich 0
   foreach centre $rich_centres {
     if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) <= $sea_rich_radius * $dbu} { set rich 1 }
   }
-  if {$rich} {
+  if {$rich && $cluster < $first_port_cluster} {
     set masters [concat $masters $sea_rich_set]
     foreach root {hclk hclk clk_core} {
       lappend leaves [list [dict get $sea_clock_net $root] [dict get $sea_reset_net $root]]
@@ -585,8 +628,53 @@ foreach point $points {
   incr sea_cells [llength $cells]
   incr cluster
 }
-puts [format "place_global: spare-cell sea, %d clusters (%d on the lattice, %d for gaps, %d near the register file and result logic), %d cells, %d spare flops" \
-  $cluster $lattice_points [expr {$cluster - $lattice_points}] $sea_rich $sea_cells $sea_flops]
+puts [format "place_global: spare-cell sea, %d clusters (%d on the lattice, %d for gaps, %d at ports, %d near the register file and result logic), %d cells, %d spare flops" \
+  $cluster $lattice_points [expr {$first_port_cluster - $lattice_points}] [expr {$cluster - $first_port_cluster}] $sea_rich $sea_cells $sea_flops]
+
+# SITE SPARES HELD
+# Where a site's clock leaf spans a long street, the placement can pull its
+# spares hundreds of um from the site's registers; with eco_spares_held they
+# are laid in lines beside the site's centre and held like the sea.
+if {[info exists eco_spares_held] && $eco_spares_held} {
+  dict for {site centre} $site_centres {
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[string match spare_${site}_* [$inst getName]]} { lappend cells $inst }
+    }
+    set lines {}
+    set line {}
+    set width 0
+    set limit [expr {round($eco_spares_row_width * $dbu)}]
+    foreach cell $cells {
+      set cell_width [[$cell getMaster] getWidth]
+      if {$width + $cell_width > $limit && [llength $line]} {
+        lappend lines [list $width $line]
+        set line {}
+        set width 0
+      }
+      lappend line $cell
+      incr width $cell_width
+    }
+    lappend lines [list $width $line]
+    set widths {}
+    foreach entry $lines { lappend widths [lindex $entry 0] }
+    set spot [find_spot {*}$centre $widths]
+    if {$spot eq ""} { stage_fail "ECO site $site: no legal spot for its spares" }
+    foreach entry $lines place $spot {
+      lassign $place lx ly orient box
+      lappend sea_boxes $box
+      set next $lx
+      foreach cell [lindex $entry 1] {
+        $cell setOrient $orient
+        $cell setLocation $next $ly
+        $cell setPlacementStatus FIRM
+        incr next [[$cell getMaster] getWidth]
+      }
+    }
+    puts [format "place_global: ECO site %s, %d spare cells held in %d lines near %.1f %.1f" \
+      $site [llength $cells] [llength $lines] [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
+  }
+}
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -density $place_density -timing_driven -routability_driven -skip_io -incremental
