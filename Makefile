@@ -36,7 +36,7 @@ PLACED := $(FLOW)/6_place_detail
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place early check-floorplan check-sram-inputs equiv picture pictures ci-flow \
         cts clock-report clock-correlation eco-room route finish scan-shift reset-xcheck reset-xcheck-gates utilization \
-        sea-reach power-sources handoff signoff drc-extra FORCE
+        sea-reach channel-budget channel-use power-sources handoff signoff drc-extra FORCE
 
 all: place
 
@@ -241,6 +241,19 @@ sea-reach: $(ROUTED).odb
 	@SEA_DEF=$(abspath $(ROUTED).def) $(call run_view,scripts/sea_reach.tcl,$(REPORTS)/sea_reach.log) \
 	  ; status=$$?; grep -h "^sea_reach" $(REPORTS)/sea_reach.log || status=1; exit $$status
 
+# CHANNEL BUDGET
+# The worst-case demand of the macros' pins on every street and channel of the
+# floor plan, and the global router's use of the same cuts, from the guides
+# that the route stage writes.
+channel-budget: $(FLOW)/3_pdn.odb scripts/channel_budget.py
+	@mkdir -p $(REPORTS)
+	@python3 scripts/channel_budget.py budget $(FLOW)/3_pdn.def > $(REPORTS)/channel_budget.rpt \
+	  ; status=$$?; tail -1 $(REPORTS)/channel_budget.rpt; exit $$status
+
+channel-use: $(FLOW)/8_route.odb scripts/channel_budget.py
+	@python3 scripts/channel_budget.py router $(FLOW)/7_cts.def $(REPORTS)/route.guide > $(REPORTS)/channel_use.rpt \
+	  ; status=$$?; tail -1 $(REPORTS)/channel_use.rpt; exit $$status
+
 # POWER FEED POINTS
 # The sign-off's IR drop sources, from the routed TopMetal1 straps.
 power-sources: $(ROUTED).odb scripts/power_sources.py
@@ -257,7 +270,7 @@ drc-extra: $(FLOW)/dms_eye.gds
 # runs even when an earlier one fails, and any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv; a release adds --release.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-gates clock-report utilization sea-reach bench-lanes
+OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-gates clock-report utilization sea-reach channel-budget channel-use bench-lanes
 
 signoff:
 	rm -rf $(SYN) $(FLOW) $(CHECKS) $(HANDOFF) $(BUILD)/eco_glint $(BUILD)/eco_bias $(BUILD)/eco_closure

@@ -15,6 +15,7 @@ dict for {layer adjustment} $route_adjustments {
 }
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $reports/congestion.rpt
+write_guides $reports/route.guide
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
