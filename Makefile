@@ -18,6 +18,10 @@ else
 $(error PRODUCT is dms_eye or dms_eye_compact, not $(PRODUCT))
 endif
 export FLOW_SETTINGS_EXTRA := $(if $(FLOW_SETTINGS_EXTRA),$(abspath $(FLOW_SETTINGS_EXTRA)))
+
+# The layout stages may time a product with tighter constraints than the
+# sign-off, never looser: constraints/PRODUCT_layout.sdc where it exists.
+SDC_LAYOUT := $(firstword $(wildcard constraints/$(PRODUCT)_layout.sdc) constraints/func.sdc)
 SYN := $(BUILD)/synth
 FLOW := $(BUILD)/flow
 REPORTS := $(FLOW)/reports
@@ -30,7 +34,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_TOP := $(TOP)
 export SDC_FUNC := $(abspath constraints/func.sdc)
 
-FLOW_COMMON := flow/open_design.tcl flow/settings.tcl $(SDC_FUNC) tools/estimate.tcl $(FLOW_SETTINGS_EXTRA)
+FLOW_COMMON := flow/open_design.tcl flow/settings.tcl $(SDC_FUNC) tools/estimate.tcl $(FLOW_SETTINGS_EXTRA) \
+  $(filter-out constraints/func.sdc,$(SDC_LAYOUT))
 PLACED := $(FLOW)/6_place_detail
 
 .DELETE_ON_ERROR:
@@ -56,7 +61,7 @@ endef
 # $(call stage,SCRIPT,INPUT_DB,OUTPUT_DB)
 define stage
 @echo "== $(1)"
-@STAGE_IN=$(if $(2),$(abspath $(2))) STAGE_OUT=$(abspath $(3)) NETLIST=$(abspath $(SYN)/synth.v) \
+@STAGE_IN=$(if $(2),$(abspath $(2))) STAGE_OUT=$(abspath $(3)) NETLIST=$(abspath $(SYN)/synth.v) SDC_FUNC=$(abspath $(SDC_LAYOUT)) \
   $(call run_stage,$(1),$(basename $(3)).log) \
   || { grep -h "STAGE FAIL\|ERROR\|Error" $(basename $(3)).log | tail -5; rm -f $(3); exit 1; }
 @grep -h "STAGE DONE" $(basename $(3)).log
@@ -253,6 +258,11 @@ channel-budget: $(FLOW)/3_pdn.odb scripts/channel_budget.py
 channel-use: $(FLOW)/8_route.odb scripts/channel_budget.py
 	@python3 scripts/channel_budget.py router $(FLOW)/7_cts.def $(REPORTS)/route.guide > $(REPORTS)/channel_use.rpt \
 	  ; status=$$?; tail -1 $(REPORTS)/channel_use.rpt; exit $$status
+
+# The global router's use of each gcell against its capacity, as a picture.
+$(FLOW)/congestion.png: $(FLOW)/8_route.odb scripts/congestion_map.py
+	@python3 scripts/congestion_map.py $(FLOW)/7_cts.def $(REPORTS)/route.guide $@ --run $(PRODUCT) \
+	  | tail -1
 
 # POWER FEED POINTS
 # The sign-off's IR drop sources, from the routed TopMetal1 straps.
@@ -594,7 +604,7 @@ drc-extra-closure: $(CLOSURE_FLOW)/dms_eye.gds
 # PICTURES
 # The routed base, and the closure change's region: its reconnected spares and
 # the wires of the nets whose connections it changed.
-pictures: $(FLOW)/final.png $(CLOSURE_FLOW)/eco_closure_region.png
+pictures: $(FLOW)/final.png $(FLOW)/congestion.png $(CLOSURE_FLOW)/eco_closure_region.png
 
 $(FLOW)/final.png: $(ROUTED).odb flow/picture.tcl
 	@PICTURE_DEF=$(abspath $(ROUTED).def) PICTURE_PNG=$(abspath $@) $(call run_view,flow/picture.tcl,$(FLOW)/picture_final.log)

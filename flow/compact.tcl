@@ -66,3 +66,8 @@ set eco_fanout_at_loads 1
 set sea_rich_ports {hrdata* hreadyout hresp irq}
 set sea_port_spares {hrdata* irq}
 set sea_port_set {sg13g2_mux2_1 sg13g2_buf_2}
+# Clusters added for gaps, and those near the bus outputs, carry no extra
+# flops: with a flop on each, and three on free-running leaves near each
+# output, the workload power rose from 5.36 to 5.70 mW. The hrdata paths are
+# also timed 2 ns tighter in the layout (constraints/dms_eye_compact_layout.sdc).
+set sea_gap_flops 0

@@ -303,14 +303,16 @@ dict for {unit points} $rich_sum {
   }
   lappend rich_centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
-# Clusters near the ports in sea_rich_ports take the full set too, for a
-# change that ends at an output port.
+# Clusters near the ports in sea_rich_ports take the full set of gates too,
+# for a change that ends at an output port, but no flops on free-running
+# leaves, which cost clock power in every cycle.
+set port_centres {}
 if {[info exists sea_rich_ports]} {
   foreach pattern $sea_rich_ports {
     foreach bterm [$block getBTerms] {
       if {![string match $pattern [$bterm getName]]} continue
       set box [[lindex [$bterm getBPins] 0] getBBox]
-      lappend rich_centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend port_centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
 }
@@ -520,6 +522,8 @@ set cluster 0
 # a buffer of its own just inside its pin.
 set first_port_cluster [llength $points]
 if {[info exists sea_port_spares]} {
+  # pins take their places now, and keep them, so that the spares sit at them
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
   set inset [expr {round(15.0 * $dbu)}]
   foreach pattern $sea_port_spares {
     foreach bterm [lsort [lmap term [$block getBTerms] { $term getName }]] {
@@ -540,6 +544,7 @@ foreach point $points {
     set masters $sea_port_set
     set leaves {}
   }
+  if {$cluster >= $lattice_points && [info exists sea_gap_flops] && !$sea_gap_flops} { set leaves {} }
   set rich 0
   foreach centre $rich_centres {
     if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) <= $sea_rich_radius * $dbu} { set rich 1 }
@@ -550,6 +555,14 @@ foreach point $points {
       lappend leaves [list [dict get $sea_clock_net $root] [dict get $sea_reset_net $root]]
     }
     incr sea_rich
+  } elseif {$cluster < $first_port_cluster} {
+    foreach centre $port_centres {
+      if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) <= $sea_rich_radius * $dbu} { set rich 1 }
+    }
+    if {$rich} {
+      set masters [concat $masters $sea_rich_set]
+      incr sea_rich
+    }
   }
 
   # cells in order: flops, gates, then one tie per eight inputs
@@ -676,7 +689,9 @@ if {[info exists eco_spares_held] && $eco_spares_held} {
   }
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {![info exists sea_port_spares]} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 global_placement -density $place_density -timing_driven -routability_driven -skip_io -incremental
 
 estimate_parasitics -placement
