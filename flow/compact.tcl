@@ -71,3 +71,8 @@ set sea_port_set {sg13g2_mux2_1 sg13g2_buf_2}
 # output, the workload power rose from 5.36 to 5.70 mW. The hrdata paths are
 # also timed 2 ns tighter in the layout (constraints/dms_eye_compact_layout.sdc).
 set sea_gap_flops 0
+
+# PLACEMENT
+# Setup repair against the tighter hrdata budget left one buffer driving 13
+# loads, over the fanout limit of 8, so design repair runs again after it.
+set repair_design_again 1

@@ -23,6 +23,12 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end -digits 3 > $reports/place_before_repair.rpt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $reports/place_before_repair.rpt
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilisation
+# Setup repair can leave a net over the fanout limit where the layout's
+# constraints are tighter than the sign-off's (repair_design_again).
+if {[info exists repair_design_again] && $repair_design_again} {
+  estimate_parasitics -placement
+  repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+}
 detailed_placement
 if {[catch {check_placement -verbose} message]} { stage_fail "placement is not legal: $message" }
 
