@@ -368,10 +368,12 @@ def find_cuts(design, core, macro_size, street_min, channel_min):
             cuts.append({"name": name, "axis": "x", "at": position, "low": bottom, "high": top,
                          "below": below or [], "above": above or [], "kind": "street"})
 
-    # Channels between the macros of a row
+    # Channels between the macros of a row. The outer ones reach the die's
+    # edge, because the router also takes the tracks of the die's margin.
+    die_low, die_high = design.die[0], design.die[2]
     for row in rows:
         middle = (row[0]["box"][1] + max(macro["box"][3] for macro in row)) // 2
-        edges = [x_low] + [edge for macro in row for edge in (macro["box"][0], macro["box"][2])] + [x_high]
+        edges = [die_low] + [edge for macro in row for edge in (macro["box"][0], macro["box"][2])] + [die_high]
         for left, right in zip(edges[0::2], edges[1::2]):
             if right - left < channel_min * design.units:
                 continue
