@@ -71,3 +71,75 @@ dms_eye-glint,setup_slack_ns,0.968454
 dms_eye-glint,synth_cells,36921
 dms_eye-glint,timed_endpoints,49446
 dms_eye-glint,wire_length_um,3.15196e+06
+dms_eye_compact,bench_analysis_cycles,2.02222e+06
+dms_eye_compact,bench_feature_cycles,16
+dms_eye_compact,bench_fit_cycles,6166
+dms_eye_compact,bench_tail_cycles,2894
+dms_eye_compact,bench_turn_cycles,6204
+dms_eye_compact,cell_area_um2,943227
+dms_eye_compact,core_area_um2,3.795e+06
+dms_eye_compact,die_area_um2,3.88941e+06
+dms_eye_compact,excepted_endpoints,18310
+dms_eye_compact,exceptions,17
+dms_eye_compact,hold_slack_ns,0.070573
+dms_eye_compact,max_delays_ns,58.695
+dms_eye_compact,period_ns,8.695
+dms_eye_compact,power_mw,5.61807
+dms_eye_compact,setup_slack_ns,0.957281
+dms_eye_compact,synth_cells,36823
+dms_eye_compact,timed_endpoints,49469
+dms_eye_compact,wire_length_um,3.25616e+06
+dms_eye_compact-bias,bench_analysis_cycles,2.02222e+06
+dms_eye_compact-bias,bench_feature_cycles,16
+dms_eye_compact-bias,bench_fit_cycles,6166
+dms_eye_compact-bias,bench_tail_cycles,2894
+dms_eye_compact-bias,bench_turn_cycles,6204
+dms_eye_compact-bias,cell_area_um2,946814
+dms_eye_compact-bias,core_area_um2,3.795e+06
+dms_eye_compact-bias,die_area_um2,3.88941e+06
+dms_eye_compact-bias,excepted_endpoints,18374
+dms_eye_compact-bias,exceptions,17
+dms_eye_compact-bias,hold_slack_ns,0.071675
+dms_eye_compact-bias,max_delays_ns,58.695
+dms_eye_compact-bias,period_ns,8.695
+dms_eye_compact-bias,power_mw,5.62379
+dms_eye_compact-bias,setup_slack_ns,0.957279
+dms_eye_compact-bias,synth_cells,37120
+dms_eye_compact-bias,timed_endpoints,49437
+dms_eye_compact-bias,wire_length_um,3.31409e+06
+dms_eye_compact-closure,bench_analysis_cycles,2.02222e+06
+dms_eye_compact-closure,bench_feature_cycles,16
+dms_eye_compact-closure,bench_fit_cycles,6166
+dms_eye_compact-closure,bench_tail_cycles,2894
+dms_eye_compact-closure,bench_turn_cycles,6204
+dms_eye_compact-closure,cell_area_um2,946814
+dms_eye_compact-closure,core_area_um2,3.795e+06
+dms_eye_compact-closure,die_area_um2,3.88941e+06
+dms_eye_compact-closure,excepted_endpoints,18378
+dms_eye_compact-closure,exceptions,17
+dms_eye_compact-closure,hold_slack_ns,0.073405
+dms_eye_compact-closure,max_delays_ns,58.695
+dms_eye_compact-closure,period_ns,8.695
+dms_eye_compact-closure,power_mw,5.63073
+dms_eye_compact-closure,setup_slack_ns,0.230195
+dms_eye_compact-closure,synth_cells,37157
+dms_eye_compact-closure,timed_endpoints,49437
+dms_eye_compact-closure,wire_length_um,3.33195e+06
+dms_eye_compact-glint,bench_analysis_cycles,2.02222e+06
+dms_eye_compact-glint,bench_feature_cycles,16
+dms_eye_compact-glint,bench_fit_cycles,6166
+dms_eye_compact-glint,bench_tail_cycles,2894
+dms_eye_compact-glint,bench_turn_cycles,6204
+dms_eye_compact-glint,cell_area_um2,944967
+dms_eye_compact-glint,core_area_um2,3.795e+06
+dms_eye_compact-glint,die_area_um2,3.88941e+06
+dms_eye_compact-glint,excepted_endpoints,18342
+dms_eye_compact-glint,exceptions,17
+dms_eye_compact-glint,hold_slack_ns,0.070935
+dms_eye_compact-glint,max_delays_ns,58.695
+dms_eye_compact-glint,period_ns,8.695
+dms_eye_compact-glint,power_mw,5.61979
+dms_eye_compact-glint,setup_slack_ns,0.957279
+dms_eye_compact-glint,synth_cells,36921
+dms_eye_compact-glint,timed_endpoints,49453
+dms_eye_compact-glint,wire_length_um,3.28787e+06
