@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second reading of the plan added six more cases (S1 to S6), and the eyes-closed interrupt of the closure revision six more (C1 to C6).
+The compact derivative's outline was reviewed in the same way, and its cases are K1 to K9.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 
 .. list-table::
@@ -119,6 +120,51 @@ Each row gives the failing case, its severity, the fix now in the specification,
      - minor
      - In base, glint and bias, 0x0038 and bit 3 of IRQ_STATUS and IRQ_ENABLE read 0 and ignore writes.
      - bench run regs of base, glint and bias (0x0038 reads 0 after reset and after a write of all ones, IRQ_ENABLE reads 7 after all ones, IRQ_STATUS reads 0 after ones are written); every record check of every run (IRQ_STATUS bits 31:3 read 0)
+   * - K1
+     - Every SRAM read bus crosses on Metal3 or Metal5 only, and the streets are 150 to 231 um tall against about 528 um at full size. In street C the read data of FEAT0 and FEAT1 goes into the sequencer's 256-bit subset mask, which fans into the four lanes' selects, so a cut at a column edge can carry the macro's 204 nets and the 256 mask nets besides. That may be all that a 150 um street offers once the Metal5 straps (0.8 um every 7 rows) and the global-route adjustments are taken off.
+     - serious
+     - Street heights set from the channel budget. C serves one pin edge per column and gets 150 um, B and A serve two and get 230 and 230.9 um. The read registers stay under the pin edge, and each cut's worst-case demand is compared with its Metal3 and Metal5 capacity, and after global routing with the router's guides. The budget's worst cut is street C, 204 of 463 tracks (0.44).
+     - make channel-budget and make channel-use, own checks of make signoff, in run r22 (router's worst cut street C, 324 of 463 tracks (0.70)); the global route's overflow in make route
+   * - K2
+     - The delay and hold cells at the SRAM inputs (1,672 of the 1,887 at full size, run r20) must sit in the rows next to the pin edges, which the read registers also fill. In the compact block each street of B and A holds two pin edges per column, and street C holds FEAT0 and FEAT1 with their mask pins, so hold repair can find no legal place near a pin and the chains grow long wires or leave hold open.
+     - serious
+     - Hold at the SRAM inputs is closed by delay cells in hold repair, as at full size. The rows are cut 12 um from each pin edge, the read registers take the two rows next to it, and the delay cells the rows beyond them in the street.
+     - run r22: scripts/hold_cells.py on the routed base (1,629 at the SRAM inputs and 251 between registers, 1,880 in all); make check-sram-inputs; sign-off hold at the slow and fast corners
+   * - K3
+     - At 60% starting utilization a change of 300 cells, the limit, needs about 5,700 um2 near its site at the block's mean cell area, while the reserved box at each site is 30 um square (914 um2). Near the regfile, pending, active, threshold and window sites the placement leaves less free room than at 45%, so the change moves other cells or spreads far from its site.
+     - serious
+     - Each site keeps its box within 150 um of its centre, its spare flops on its own clock leaves and its spare gates, and a change also takes the filler cells around the box. On a first compact layout the threshold site's spares had drifted 500 um along street C's clock leaf and the bias gates spread 700 um around the box, and the change missed setup by 7.4 ns. The compact block therefore holds each site's spares in lines beside its registers, reserves 45 um boxes and places the changes' fanout buffers beside their loads. The ECO room check also counts the free row area within 150 um of each site.
+     - make eco-room in run r22 (spare flops after both changes, free area against about 5,700 um2); the glint and bias stage logs of run r22 (cells added, 0 moved, filler cells removed around the boxes); sign-off setup of the bias revision in run r22; 17,825 to 33,226 um2 free after both changes, 16 or more spare flops left at every site
+   * - K4
+     - The sea's lattice (170 um between clusters, rows 147 um apart) is laid over a core with five macro rows, a 150 um street and a 661 um middle column. Lattice points fall in halos and move to their edges, so a register in street C or in the east channel can lie more than 100 um from any cluster, and the sea's share of the placed cells changes with the smaller core.
+     - minor
+     - The same lattice and rules as at full size: a point in a halo moves to the halo's edge, a point with no register within 120 um gets no cluster, and a register still beyond 100 um gets a cluster of its own. In the compact block the read registers inside the halos count for the reach, and the clusters aim at 92 um, because registers move a few um after the clusters are placed.
+     - make sea-reach in run r22 (222 clusters, 3.13% of the placed cells, farthest register 95.8 um, limit 100 um)
+   * - K5
+     - The trunk from the north-east pin now feeds three streets. The branch buffer stands about 125 um from the middle street's corner and about 507 um from the south and north corners, so the middle street's taps arrive early, and the run from the pin to the branch is over 700 um. The tree stage, written for two streets, stops on three.
+     - serious
+     - The tree stage finds two or three streets (south, middle and north), gives each a corner buffer, a middle buffer and its own H, and every run over 700 um a repeater. The taps' pads balance every branch against the latest one, and SRAM clock pins aim 0.13 ns early as at full size.
+     - make clock-report and make clock-correlation in run r22 (2.555 ns, 0.203 ns and 0.134 ns early, limits 3.0 ns, 0.6 ns and 0.15 ns)
+   * - K6
+     - The compact core has 31 VDD and 32 VSS TopMetal1 straps against 36 and 37 at full size, for the same current, and the east channel's rows lie under one strap of each net only.
+     - minor
+     - The grid and the feed points are those of the full-size block, and the limit stays at 3% per rail.
+     - sign-off IR drop in run r22 with the feed points of make power-sources (0.072%; 0.061% at full size, run r20)
+   * - K7
+     - The west edge beside street A is 190.8 um between the halos of R2 and R1, against about 488 um of the north street at full size. The 40 ISP pins need about 33 um at the least pitch, and a pin placed beside a macro would have to reach the logic over the macro on Metal5.
+     - minor
+     - The ISP pins are held to street A between the halos, and the south pins to the middle column between the halos of FEAT0 and FEAT1.
+     - make check-floorplan (pins) and scripts/pin_order.py in run r22 (40 pins over 77.3 um at 0.84 um least pitch)
+   * - K8
+     - With an east channel of 60 or 80 um the power grid stage removes the rows beside the east macros as slivers that no strap of full width reaches, and the trunk's branch, the test pins' buffers and the spare cells there lose their rows.
+     - serious
+     - The east channel is 100 um, so its rows (2,315.04 to 2,402.88 um) lie under the VDD strap at 2,331.88 um and the VSS strap at 2,369.68 um and stay.
+     - the grid stage's log and make check-floorplan in run r22 (269 pieces removed, all 8 um wide in the west channel, and every east-channel row kept)
+   * - K9
+     - The west channel is only the halo, and the macros of R3 and R2 block Metal1 to Metal4 from street B to street A in both columns. Nets between those streets, such as the plane ingest's writes from beside the ISP pins in street A to PLANE4, whose pins face street B, cross in the middle column, in the east channel or on the 48 Metal2 and Metal4 tracks of the west channel.
+     - minor
+     - The middle column keeps 661 um of rows between the halos, with its 1,752 Metal2 and Metal4 tracks free of macros from the south edge to the north edge. The router's use of every cut, the west channel's included, is checked after global routing. Counted from the die's edge, whose margin the router also uses, the west channel stays below street C's 0.70 in run r22.
+     - make channel-use in run r22; the global route's overflow in make route and the router's DRC count in run r22 (no overflow and 0 markers)
 
 Not changed
 -----------

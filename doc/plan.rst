@@ -39,7 +39,7 @@ Targets
    * - size
      - about 32,000 cells (an estimate) and ten 512x64 SRAMs; at 4 lanes, the fewest accepted, synthesis gives about 37,200 cells, which is the planned size (see Candidate scores)
    * - outline
-     - rectangle 1.5 times as wide as tall, 45% starting utilization, fixed at RTL freeze
+     - rectangle 1.5 times as wide as tall, 45% starting utilization, fixed at RTL freeze (compact derivative: 60%, die area at most 3,891,100 um2)
    * - layers
      - signals on Metal1 to Metal5, supply grid on Metal5 and TopMetal1, nothing on TopMetal2
    * - static IR drop
@@ -583,13 +583,300 @@ The script maps the logic onto the nearest free spares, reading each signal from
 Every other net is then held as special wiring, the changed nets are routed on Metal2 to Metal4, and their wiring is spliced into the edited layout, so that no other wire moves.
 A spare whose pin the held wiring shuts in is left out and the change is made again.
 
+Compact derivative
+------------------
+
+dms_eye_compact is the same block in three quarters of the full-size die area.
+It is built from the same netlist, with the RTL frozen at a686ecf, and its glint, bias and closure revisions come from the same patches in eco/ and the same ECO scripts.
+Only the layout is new, a 1.5:1 outline at 60% starting utilization with the macros in two columns instead of rows of three.
+One set of flow scripts builds both products.
+``make PRODUCT=dms_eye_compact`` reads flow/compact.tcl after flow/settings.tcl, builds in build/compact and signs off with signoff/dms_eye_compact.toml and its glint, bias and closure configurations.
+Every target in Targets and every rule in Late changes holds for the compact block unchanged, apart from the outline.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The locked limit is a die area of at most 3,891,100 um2, three quarters of the full-size die (5,188,095 um2 x 45 / 60).
+We keep the die at 1.5:1 and take the most rows that stay under the limit.
+With 420 rows of 3.78 um the core is 1,587.60 um tall, and with margins of 11.34 um at the south and north the die is 1,610.28 um.
+A die 1.5 times as wide is 2,415.42 um, which leaves 2,390.46 um of core inside the 12.48 um margins, so the core takes 4,980 tracks of 0.48 um (2,390.40 um).
+One more row would take the die to 3,898,536 um2 even at the same width, over the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact
+     - full size
+   * - die
+     - 2,415.36 x 1,610.28 um, 3,889,406 um2 (limit 3,891,100)
+     - 2,784.00 x 1,863.54 um, 5,188,095 um2
+   * - core
+     - 2,390.40 x 1,587.60 um, 4,980 tracks by 420 rows
+     - 2,759.04 x 1,840.86 um
+   * - aspect, die / core
+     - 1.500 / 1.506
+     - 1.494 / 1.499
+   * - starting utilization
+     - 60.2%
+     - 45%
+
+The synthesis of a686ecf gives 781,981 um2 of cells with every flop counted as its scan twin, and the ten macros add 1,501,024 um2.
+Together they fill 2,283,005 of the core's 3,794,999 um2, which is 60.2%.
+
+Macro columns
+~~~~~~~~~~~~~
+
+The full-size rows of three SRAMs no longer fit.
+Three macros side by side take 3 x 784.48 = 2,353.44 um of the 2,390.40 um core, which leaves 37 um where a 20 um west channel and two 20 um halos between neighbours need 60 um, and nothing for the nets that cross a row.
+The macros therefore stand in two columns of five, flush with the west and east channels.
+Between the columns lie 701.44 um, of which the middle column's rows take 661.44 um between the halos, and the logic fills the middle column and the streets.
+Five rows take 5 x 191.34 = 956.70 um of the core's height, and the 630.90 um left over go to three streets and the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, south to north
+     - macros, west and east
+     - pins face
+     - street served
+   * - R5, south edge
+     - FEAT0, FEAT1
+     - north
+     - C, 150 um
+   * - R4
+     - INT0, INT1
+     - north
+     - B, 230 um
+   * - R3
+     - PLANE4, EYE
+     - south
+     - B
+   * - R2, back to back with R3 at a 20 um spine
+     - PLANE2, PLANE3
+     - north
+     - A, 230.9 um
+   * - R1, north edge
+     - PLANE0, PLANE1
+     - south
+     - A
+
+Street C serves one pin edge in each column and streets A and B two each, so C is the narrowest.
+Street A takes what is left of the height once C, B and the spine are set.
+The SRAMs keep R0 or MX as at full size.
+Rows are cut 12 um from every macro edge, so that the read registers sit close to A_DOUT, and placement blockages widen the three sides away from the pins to the full 20 um halo.
+
+Channels
+~~~~~~~~
+
+The west channel is 20 um wide, the width of the halo, so the west macros' halo ends on the core edge and the channel has no rows.
+Its Metal2 and Metal4 tracks still carry nets between the streets (see Channel budget).
+In the west channel the grid stage removes the row pieces beside the west macros, between the 12 um cut and the core edge, because no strap of full width reaches them. They lie under the halo's blockage, so nothing is lost (269 pieces in runs r21 and r22).
+
+The east channel is 100 um wide.
+It carries the clock trunk's branch from the north-east corner, the test pins' buffers and a line of spare cells.
+The width is set by the power grid, whose TopMetal1 straps run at a 75.6 um pitch with VSS at 26.08 um from the die's west edge and VDD 37.8 um east of each VSS strap.
+At 60 and 80 um the grid stage removed the rows beside the east macros in the same way, and the channel lost its rows.
+At 100 um the channel's rows run from 2,315.04 to 2,402.88 um, under both the VDD strap at 2,331.88 um and the VSS strap at 2,369.68 um, and they stay.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the full-size grid on the smaller core: Metal1 rails, Metal5 straps along the rails every 7 rows, the SRAM grid's Metal5 straps over the macros and TopMetal1 straps at a 75.6 um pitch, which are the block's supply pins.
+The compact core has 31 VDD and 32 VSS TopMetal1 straps of full height, against 36 and 37 at full size, for the same netlist and workload, so each strap carries about a sixth more current.
+The feed points are again the crossings with the chip's TopMetal2 straps, assumed at 100 um per net, and ``make power-sources PRODUCT=dms_eye_compact`` writes them from the routed straps.
+The static drop is given under Results below, against the limit of 3% per rail.
+
+Channel budget
+~~~~~~~~~~~~~~
+
+The streets are sized from a worst case in which every SRAM pin that faces a street leaves it across the cut at the column edge, the vertical line through the street where the macro column ends and the middle column begins.
+A pin counts unless its net is tied, and each net counts once.
+FEAT0 and FEAT1 then give 204 nets each (address, data in, data out, mask, the enables and the clock), and the two macros that face street A or B on one side give 279, because their mask pins are tied.
+The crossing nets run on the horizontal layers, Metal3 and Metal5, and the nets that cross a macro row run on Metal2 and Metal4.
+The capacity of a cut is the number of tracks of each layer across it, less those that the power wires take, times one less the layer's global-route adjustment (0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5).
+``make channel-budget`` sets the demand against the capacity on the floor plan, and ``make channel-use`` counts the nets of the global router's guides across the same cuts.
+Both fail a cut whose ratio exceeds 1, and both are own checks of ``make signoff`` for either product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - span
+     - capacity, tracks
+     - worst-case demand, nets
+     - ratio
+   * - street C, at either column edge
+     - 149.7 um
+     - 178 Metal3 + 285 Metal5 = 463
+     - 204
+     - 0.44
+   * - street B, at either column edge
+     - 229.9 um
+     - 273 + 437 = 710
+     - 279
+     - 0.39
+   * - street A, at either column edge
+     - 230.8 um
+     - 274 + 439 = 713
+     - 279
+     - 0.39
+   * - west channel, at each macro row
+     - 20.2 um
+     - 14 Metal2 + 34 Metal4 = 48
+     - known after placement
+     -
+   * - middle column, at each macro row
+     - 701.1 um
+     - 511 + 1,241 = 1,752
+     - known after placement
+     -
+   * - east channel, at each macro row
+     - 100.2 um
+     - 72 + 176 = 248
+     - known after placement
+     -
+
+Note that the FEAT read data does not end at the read registers.
+The sequencer loads it into the 256-bit subset mask, which fans into the four lanes' selects, so street C also carries those 256 nets wherever the mask register and the lanes lie on different sides of a cut.
+The router takes the west channel for nets between streets A and B in the west column.
+Counted from the core's edge alone, that channel read 46 of 48 tracks on the first compact layout and 49 of 48 in run r21c, but the router also uses the tracks of the die's 12.48 um margin, and the check now counts the channel from the die's edge.
+So counted, the worst cut of the released layout is street C, 324 of 463 tracks (0.70, run r22), and the west channel stays below it.
+Release 1.3's layout gives 0.21 on the budget and 0.75 at the router (run r20).
+
+Pins of the compact block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports keep their edges.
+The ISP streams enter street A from the west.
+The AHB-Lite port, the result record and the interrupt leave on the south edge of the middle column, between the halos of FEAT0 and FEAT1 less 20 um at each end.
+clk_core and rst_core_n sit at the north end of the east edge, and the test pins take its south half.
+Positions are given from the die's south-west corner, along the edge, from the placed layout of run r21, and the full-size figures are those of run r20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+     - stretch used, compact
+     - stretch used, full size
+     - least pitch
+   * - west
+     - ISP streams
+     - 40
+     - 1,197.42 to 1,274.70 um (77.3 um) of street A's 190.8 um between the halos
+     - 1,153.74 to 1,293.18 um (139.4 um)
+     - 0.84 um, two Metal3 tracks
+   * - south
+     - AHB-Lite, hclk, hresetn, result record, irq
+     - 159
+     - 857.76 to 1,476.96 um (619.2 um) of the 621.1 um zone
+     - 1,762.08 to 1,986.72 um (224.6 um)
+     - 0.96 um, two Metal2 tracks
+   * - east, north end
+     - clk_core, rst_core_n
+     - 2
+     - 1,490.58 and 1,491.42 um, 119 um below the north-east corner
+     - 1,744.26 and 1,745.10 um
+     - 0.84 um
+   * - east, south half
+     - scan_en, test_mode, scan_in, scan_out
+     - 18
+     - 51.66 to 804.30 um
+     - 51.66 to 931.14 um
+     - 0.84 um
+
+No port is on the north edge.
+``scripts/pin_order.py`` writes the order along each edge from the routed DEF.
+Two differences from the full size follow from the outline:
+
+- The west edge is shorter, and the ISP pins stay within street A, between the halos of R2 and R1. They take 77 um of its 191 um, against 139 um at full size, at the same least pitch.
+- The south pins stay within the middle column, whose zone is 621 um wide against about 1,000 um east of FEAT1 at full size. The pin placer spreads them over it, so that 158 pins lie between 857.76 and 1,284.00 um, and htrans[0], which the AHB-Lite slave does not read, stands alone at the east end of the zone.
+
+Clock trunk
+~~~~~~~~~~~
+
+clk_core enters at the north-east corner as at full size.
+The root buffer at the pin drives the trunk down the east channel to a branch buffer halfway between the centre lines of the south and north streets, and a corner buffer on each street's centre line feeds that street's middle buffer at the middle of the core.
+From there the trunk runs as an H along the centre line to the quarters and eighths of the core width, and the taps stand at the sixteenths.
+The compact block has three streets, named south (C), middle (B) and north (A), against two at full size, so the branch drives three corner buffers.
+The middle street's corner lies about 125 um from the branch and the other two about 507 um, so its taps arrive earlier and take more of the pads that balance every branch against the latest one.
+Runs longer than 700 um get repeaters as at full size, which gives one between the pin and the branch and one on each street's run to the middle.
+
+Late-change room
+~~~~~~~~~~~~~~~~
+
+The ECO sites, their spare flops and gates, and the spare-cell sea follow the full-size rules (see Late changes), with the settings below in flow/compact.tcl.
+The full-size flow does not use them.
+On a first compact layout the bias change missed setup by 7.4 ns at the threshold site.
+The threshold register's clock leaf spans street C, and placement had pulled the site's spares 500 um east along it.
+The change's gates, about 110 of them, were legalized around a 30 um box in a full street and spread over 700 um.
+
+- The spares of each site are laid in lines of up to 120 um, four or five flops a line, beside the site's registers and held there as the sea's clusters are (``eco_spares_held``), so that placement cannot pull them along a long leaf.
+- The whitespace boxes are 45 um square, against 30 um at full size (``eco_whitespace``), so that each change's gates are legalized beside its site.
+- A buffer that a change adds for the fanout limit is placed at the centre of the loads that it takes over, not in the site's box (``eco_fanout_at_loads``). The register file's read data reaches hrdata through both changes and the closure's spare multiplexer and buffer, and in the compact block the port buffers lie 150 to 300 um from the sites' boxes.
+- The read registers under the pin edges lie inside the macros' halos, and in the narrow streets the nearest cluster of the sea can miss them, so they count for the sea's reach too (``sea_halo_registers``).
+- Registers move a few um after the clusters are placed. With the clusters aimed at 100 um the farthest register ended 104 um from a cluster, and at 95 um it ended at 100.0 um, so the clusters aim at 92 um (``sea_reach_placed``) and every register stays within 100 um.
+- Clusters within 150 um of the hrdata, hreadyout, hresp and irq pins take the second set of 18 gates, as the clusters near the register file do, but not their three flops on free-running leaves (``sea_rich_ports``), because a change that ends at an output port lands there and needs gates.
+- Each hrdata and irq port has a spare sg13g2_mux2_1 and sg13g2_buf_2 of its own just inside its pin (``sea_port_spares``), because a read-back change ORs its term in behind the port buffer and then drives the port anew. The pins are placed once, before these spares, and keep their places, so that the spares sit at them.
+- Clusters added for gaps carry gates only (``sea_gap_flops``). With a flop in every cluster and the free-running flops near the outputs, the workload power rose from 5.36 to 5.70 mW.
+- The layout stages time hrdata 2.0 ns tighter than its 5.0 ns output budget (constraints/dms_eye_compact_layout.sdc, which reads constraints/func.sdc and tightens only that delay), so that repair keeps room in the base for the glint and bias OR gates and the closure's multiplexer and buffer. The sign-off, the late changes' own timing and the hand-off views use constraints/func.sdc. With the budget alone the closure revision's read path kept +0.16 ns at sign-off on one layout and missed on another.
+
+The changes' search for their box, and the ECO room check, take only the sites' boxes as whitespace, never a macro's halo.
+For both products the ECO room check (``make eco-room``) also counts the free row area within 150 um of each site's centre against a change of 300 cells at the block's mean cell area, about 5,700 um2.
+The compact sites have had 14,000 to 33,000 um2 free in the layouts built so far.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact, run r22
+     - full size, run r20
+   * - utilization, routed (make utilization)
+     - 64.4%
+     - 48.0%
+   * - setup, slow corner, base
+     - +0.957 ns (glint and bias +0.957 ns, closure +0.230 ns)
+     - +0.968 ns
+   * - hold, slow / fast
+     - +0.281 / +0.071 ns
+     - +0.283 / +0.049 ns
+   * - clk_core insertion delay / skew, routed
+     - 2.555 / 0.203 ns, SRAM clock pins at most 0.134 ns early
+     - 2.530 / 0.178 ns
+   * - delay and hold cells, at SRAM inputs / between registers
+     - 1,629 / 251 (1,880 in all)
+     - 1,672 / 215
+   * - power, workload run
+     - 5.618 mW, 3.27 mW of it in the clock network
+     - 5.419 mW
+   * - static IR drop, worst rail
+     - 0.072%
+     - 0.061%
+   * - channel budget / router use, worst cut
+     - 0.44 (street C) / 0.70 (street C, 324 of 463 tracks)
+     - 0.21 / 0.75
+   * - spare-cell sea, clusters / share of placed cells / farthest register
+     - 222 / 3.13% / 95.8 um
+     - 154 / 2.27% / 99.2 um
+   * - ECO room, spare flops left after both changes at each site
+     - 16, 16, 16, 32, 29
+     - 16, 16, 16, 32, 29
+   * - glint and bias, cells added / moved
+     - 144 / 0 and 146 / 0
+     - 144 / 0 and 146 / 0
+
 Verification
 ------------
 
 - A bit-exact Python reference model (model/) computes the record of each test case in tests/cases/ from synthetic frames and synthetic cascade tables that its own generator writes.
 - A self-checking testbench, written from this specification apart from the RTL, compares every record with the model's and measures the throughput and latency figures.
 - The sign-off command judges the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes, layout, power, IR drop, DRC and LVS.
-- Own scripts cover the scan shift, a four-state reset check, utilization, clock insertion delay and skew, and the floorplan and scan checks.
+- Own scripts cover the scan shift, a four-state reset check, utilization, clock insertion delay and skew, the channel budget and the router's use of it, and the floorplan and scan checks.
 
 The bench of design.json stays at the ports, because gatesim runs it on the flat netlists and the mutants check on a flat copy of the RTL in which only the top's ports keep their names.
 The builder clock checker and the gate checkers therefore run in the lane bench alone, and the mutant draw cannot see a clock gate held open.
