@@ -201,11 +201,10 @@ Hold before the clock tree is with ideal clocks and is closed by the delay cells
    * - r19
      - bc0d1d8, b96d56c
      - spare-cell sea in the base, base, glint and bias rebuilt on it, closure revision as a metal-only change on the bias layout; record runs of the figure groups, no release run
-     - not run
-     - not run
      - +0.968 base, +0.968 glint, +0.938 bias; +0.097 closure (sign-off)
      - 0
      - +0.049 (sign-off)
+     - 0
      - 0
      - 36,823
      - r19_sea_closure.rst
@@ -219,3 +218,23 @@ Hold before the clock tree is with ideal clocks and is closed by the delay cells
      - 0
      - 36,823
      - r20_release.rst
+   * - r21
+     - 48641d1, b7aff80, 4b07e3c
+     - compact derivative (make PRODUCT=dms_eye_compact): three runs of make signoff, the last two with --record; SIGNOFF PASS for base, glint, bias and closure in the last
+     - +0.957 base, glint and bias on clk_core; +0.230 closure on hclk (sign-off, r21c)
+     - 0
+     - +0.071 (fast, sign-off, r21c)
+     - 0
+     - 0
+     - 36,823
+     - r21_compact.rst
+   * - r22
+     - b0be129
+     - release 1.4: make signoff PRODUCT=dms_eye_compact --release from a fresh clone, SIGNOFF PASS for the four compact revisions, own scripts passed; full-size GDS equal to r20's; extra DRC rules clean on the four compact GDS
+     - +0.957 base, glint and bias on clk_core; +0.230 closure on hclk (sign-off)
+     - 0
+     - +0.071 (fast, sign-off)
+     - 0
+     - 0
+     - 36,823
+     - r22_release.rst
