@@ -52,6 +52,12 @@ Extra DRC rules
 
 ``make drc-extra``, ``drc-extra-glint``, ``drc-extra-bias`` and ``drc-extra-closure`` with ``PRODUCT=dms_eye_compact`` ran the kit's extra rules on the four compact GDS of the release build, side by side, beside the end of the release run: each passed (``PASS  drc  3 of 3 items passed``, 1,447 to 1,626 s).
 
+CI
+--
+
+CI from a fresh clone of 11add23 with an empty HOME passed 20 of its 21 steps in 506 s: the compact block's lock step judged nothing outside the project's folder, and a run that judges nothing fails.
+That step now runs the design check with the lock (914813c), and CI from a fresh clone of 914813c passed all 21 steps in 479 s.
+
 Floor plan and channels
 -----------------------
 
