@@ -3,10 +3,11 @@ include tools/tools.mk
 DESIGN_JSON ?= design.json
 
 # PRODUCT
-# One set of flow scripts builds both products: dms_eye, the full-size block,
-# and dms_eye_compact, the same netlist in three quarters of the area, whose
-# floor plan flow/compact.tcl sets. Each has its own build folder and its own
-# sign-off configurations, signoff/PRODUCT*.toml.
+# One set of flow scripts builds every product: dms_eye, the full-size block,
+# dms_eye_compact, the same netlist in three quarters of the area, whose floor
+# plan flow/compact.tcl sets, and dms_eye_135, the full-size block at 135 MHz,
+# whose clock and read-path settings flow/speed_135.tcl sets. Each has its own
+# build folder and its own sign-off configurations, signoff/PRODUCT*.toml.
 PRODUCT ?= dms_eye
 ifeq ($(PRODUCT),dms_eye)
 BUILD ?= build
@@ -14,9 +15,22 @@ FLOW_SETTINGS_EXTRA :=
 else ifeq ($(PRODUCT),dms_eye_compact)
 BUILD ?= build/compact
 FLOW_SETTINGS_EXTRA := flow/compact.tcl
+else ifeq ($(PRODUCT),dms_eye_135)
+BUILD ?= build/135
+FLOW_SETTINGS_EXTRA := flow/speed_135.tcl
 else
-$(error PRODUCT is dms_eye or dms_eye_compact, not $(PRODUCT))
+$(error PRODUCT is dms_eye, dms_eye_compact or dms_eye_135, not $(PRODUCT))
 endif
+
+# The core period of the product's speed grade is the functional clk_core
+# period of its locked limits, and the constraints read it from CORE_PERIOD.
+CORE_PERIOD := $(shell python3 -c 'import sys, tomllib; \
+  clocks = tomllib.load(open(sys.argv[1], "rb"))["timing"]["clock"]; \
+  print(*[c["period_ns"] for c in clocks if c["name"] == "clk_core" and "func" in c["modes"]])' signoff/$(PRODUCT).limits.toml)
+ifneq ($(words $(CORE_PERIOD)),1)
+$(error no single functional clk_core period in signoff/$(PRODUCT).limits.toml)
+endif
+export CORE_PERIOD
 export FLOW_SETTINGS_EXTRA := $(if $(FLOW_SETTINGS_EXTRA),$(abspath $(FLOW_SETTINGS_EXTRA)))
 
 # The layout stages may time a product with tighter constraints than the
@@ -69,7 +83,7 @@ endef
 
 # SYNTHESIS
 $(SYN)/synth.key: $(RTL_FILES) FORCE
-	$(call key,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk flow/settings.tcl,$(TOP))
+	$(call key,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk flow/settings.tcl,$(TOP) $(CORE_PERIOD))
 
 $(SYN)/synth.v: $(SYN)/synth.key
 	@echo "== synthesis of $(TOP)"

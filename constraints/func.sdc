@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
+# The speed grade sets the core period in ns: the product's build gives
+# CORE_PERIOD from its limits, and each sign-off mode names it.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period 10.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
@@ -48,7 +51,7 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {res_data[*] res_valid}]
 # reset synchroniser, so it has no input delay. Its paths are bounded to one
 # core period instead: into the synchroniser's clear pins, and through the
 # combinational gating of the stream tready and res_valid outputs.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # HCLK: AHB-LITE AND INTERRUPT
@@ -64,9 +67,9 @@ set_output_delay {*}$bus_edge -min 0.0 $bus_outputs
 # The scan ports carry no data in this mode, since every scan flop selects its
 # functional input, so they have no budget. Their paths are only bounded to one
 # core period, with no hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 8.695 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CROSSINGS
@@ -74,7 +77,7 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # stage, or in a register that loads data held under a cdc_handshake request.
 # Each is bounded to one period of the capturing clock and has no hold check,
 # because the synchroniser, not the clock edge, decides when the value is taken.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

@@ -3,6 +3,22 @@ source [file join [file dirname [info script]] open_design.tcl]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# READ NETS
+# Where the read registers stand under their pins, a buffer on A_DOUT would
+# only add its delay to the read, so repair leaves those nets as they are.
+if {$read_nets_unbuffered} {
+  set read_nets 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      [$iterm getNet] setDoNotTouch 1
+      incr read_nets
+    }
+  }
+  puts "place_detail: $read_nets SRAM read nets left unbuffered"
+}
+
 # PORT BUFFERS AND DESIGN RULES
 # scan_en and test_mode are constants under case analysis, so they are named
 # for repair on their own; scan_en reaches every flop and needs a full tree.

@@ -6,7 +6,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # READ REGISTERS
 # The registers on A_DOUT are placed first, in rows right under each pin edge
-# and in the order of the pins, and held while the rest is placed.
+# and in the order of the pins, and held while the rest is placed. In
+# alternate order each row takes every other pin, so that every register
+# stands under its own pin.
 set site_width [expr {round($track_pitch_x * $dbu)}]
 set held {}
 foreach inst [$block getInsts] {
@@ -53,7 +55,14 @@ foreach inst [$block getInsts] {
     set row_lx [expr {max([$box xMin], [$macro_box xMin])}]
     set row_ux [expr {min([$box xMax], [$macro_box xMax])}]
     set next $row_lx
-    set group [lrange $registers [expr {$index * $per_row}] [expr {($index + 1) * $per_row - 1}]]
+    if {$read_register_order eq "alternate"} {
+      set group {}
+      for {set k $index} {$k < [llength $registers]} {incr k $read_register_rows} {
+        lappend group [lindex $registers $k]
+      }
+    } else {
+      set group [lrange $registers [expr {$index * $per_row}] [expr {($index + 1) * $per_row - 1}]]
+    }
     set width 0
     foreach item $group { incr width [[[lindex $item 1] getMaster] getWidth] }
     set slack [expr {$row_ux - $row_lx - $width}]

@@ -82,6 +82,8 @@ set scan_band_height 60.0          ;# serpentine band for ordering by location
 # PLACEMENT
 set place_density 0.60
 set read_register_rows 2
+set read_register_order pins       ;# pins: in pin order, row by row; alternate: alternate pins to each row
+set read_nets_unbuffered 0         ;# 1: repair leaves the A_DOUT nets alone
 set port_buffer sg13g2_buf_4
 set slew_margin 10
 set cap_margin 10
@@ -186,6 +188,8 @@ set sram_clock_buffers_max 4
 # its clock pin may come up to nearly the clock report's 0.15 ns before the
 # register mean; a buffer in front of it adds about 0.13 ns.
 set sram_clock_early_target 0.13     ;# ns before the register mean
+set clock_sram_early_limit 0.15      ;# clock report: SRAM clock pins at most this before the register mean
+set clock_register_skew_limit {}     ;# clock report: skew over the registers alone, where set
 set hold_margin 0.1
 set hold_eco_margin 0.03            ;# ns of hold on the extracted routed block, below which the finish stage repairs
 set hold_buffer_percent 10

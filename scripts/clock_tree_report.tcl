@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set insertion_limit 3.0
 set skew_limit 0.6
-set sram_early_limit 0.15
+set sram_early_limit $clock_sram_early_limit
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -89,16 +89,24 @@ set earliest [tcl::mathfunc::min {*}$all]
 set skew [expr {$latest - $earliest}]
 set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
 set sram_early [expr {$mean - [tcl::mathfunc::min {*}[dict values $srams]]}]
+set register_skew [expr {[tcl::mathfunc::max {*}[dict values $registers]] - [tcl::mathfunc::min {*}[dict values $registers]]}]
 foreach {name value} [lsort -stride 2 -index 1 -real $srams] {
-  puts [format "clock_tree_report: %-28s %.3f ns (%+.3f from the register mean)" $name $value [expr {$value - $mean}]]
+  puts [format "clock_tree_report: %-28s %.3f ns (%+.3f from the register mean, planned %+.3f)" $name $value \
+    [expr {$value - $mean}] [expr {-$sram_clock_early_target}]]
 }
 puts [format "clock_tree_report: %d register and %d SRAM clock pins of clk_core at the slow corner" [dict size $registers] [dict size $srams]]
 puts [format "clock_tree_report: insertion delay %.3f ns (limit %.1f), earliest %.3f ns, register mean %.3f ns" $latest $insertion_limit $earliest $mean]
 puts [format "clock_tree_report: skew %.3f ns over every sink (limit %.1f)" $skew $skew_limit]
 puts [format "clock_tree_report: SRAM clock pins at most %.3f ns early (limit %.2f)" $sram_early $sram_early_limit]
+if {$clock_register_skew_limit ne ""} {
+  puts [format "clock_tree_report: skew %.3f ns over the registers alone (limit %.2f)" $register_skew $clock_register_skew_limit]
+} else {
+  puts [format "clock_tree_report: skew %.3f ns over the registers alone" $register_skew]
+}
 if {[info exists ::env(CLOCK_ESTIMATE)] && $::env(CLOCK_ESTIMATE) eq "1"} {
   puts "clock_tree_report: tree stage, estimated from its global routes"
 }
 set pass [expr {$latest <= $insertion_limit && $skew <= $skew_limit && $sram_early <= $sram_early_limit}]
+if {$clock_register_skew_limit ne "" && $register_skew > $clock_register_skew_limit} { set pass 0 }
 puts "clock_tree_report: [expr {$pass ? "PASS" : "FAIL"}]"
 exit [expr {$pass ? 0 : 1}]

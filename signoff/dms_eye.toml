@@ -8,6 +8,7 @@ build = "build"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[mode]]
 name = "shift"

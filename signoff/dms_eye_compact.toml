@@ -9,6 +9,7 @@ build = "build/compact"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[mode]]
 name = "shift"

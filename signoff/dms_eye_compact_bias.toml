@@ -10,6 +10,7 @@ variant = "bias"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[mode]]
 name = "shift"

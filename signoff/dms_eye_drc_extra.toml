@@ -17,6 +17,7 @@ routed = "flow/9_finish"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [files]
 synth = "$build/$syn/synth.v"

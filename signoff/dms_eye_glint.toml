@@ -10,6 +10,7 @@ variant = "glint"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[mode]]
 name = "shift"
