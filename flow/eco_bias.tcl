@@ -566,6 +566,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# With eco_cell_padding, the new cells stand that many sites apart, so that
+# a later metal-only change still finds a way to their pins.
+if {$eco_cell_padding} {
+  set_placement_padding -instances [get_cells [lmap inst $added { $inst getName }]] \
+    -left $eco_cell_padding -right $eco_cell_padding
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst $added { $inst setPlacementStatus PLACED }
@@ -588,6 +594,12 @@ dict for {name net} $touched {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+if {[llength $eco_low_units]} {
+  source [file join [file dirname [info script]] eco_region.tcl]
+  set low_nets [region_nets [dict values $touched] 0]
+  set_net_routing -layers Metal2-Metal4 $low_nets
+  puts "eco_bias: [llength $low_nets] of them in the late-change region, kept below Metal5"
 }
 global_route -end_incremental -congestion_report_file $reports/eco_bias_congestion.rpt
 puts "eco_bias: [dict size $touched] nets routed again"

@@ -7,6 +7,16 @@ file mkdir $reports
 global_connect
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# LATE-CHANGE REGION
+# With eco_low_units, the nets of the late-change region stay on Metal2 to
+# Metal4, so that a metal-only change there leaves Metal5 as it is.
+if {[llength $eco_low_units]} {
+  source [file join [file dirname [info script]] eco_region.tcl]
+  set low_nets [region_nets [$block getNets] 1]
+  set_net_routing -layers Metal2-Metal4 $low_nets
+  puts "route: [llength $low_nets] nets of the late-change region ([region_text]) kept below Metal5"
+}
+
 # GLOBAL ROUTE
 # Metal2 takes the pin access of the rows, so it is kept lighter than the
 # layers above it.

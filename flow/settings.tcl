@@ -120,6 +120,7 @@ set eco_spare_gates {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2
 set eco_tie_cell sg13g2_tielo
 set eco_whitespace 30.0            ;# um, side of the reserved box
 set eco_whitespace_reach 150.0     ;# um from the site's centre
+set eco_cell_padding 0             ;# sites kept free on either side of each cell that a change adds
 
 # SPARE-CELL SEA
 # Clusters of spare cells on a lattice over the standard-cell area, for
@@ -199,6 +200,8 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_congestion_iterations 50
 set antenna_margin 30
 set route_end_iteration 64
+set eco_low_units {}               ;# units whose region keeps its nets below Metal5
+set eco_low_reach 100.0            ;# um around their cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # FINISH

@@ -18,3 +18,14 @@ set clock_register_skew_limit 0.25
 # REPAIR
 # After the tree, repair keeps 0.25 ns of setup slack where it can.
 set setup_margin_clocked 0.25
+
+# LATE CHANGES
+# The closure change is wiring alone and must leave Metal5 as it is, but it
+# reroutes about 200 whole nets of the register file and the result logic on
+# Metal2 to Metal4. On the first layout at this clock three of them had short
+# runs on Metal5, and two output pins of the glint change's cells stood walled
+# in by their abutting neighbours. So the nets of that region stay below
+# Metal5 in the base and in both functional changes, and every cell that a
+# change adds keeps a free site on either side.
+set eco_low_units $sea_rich_units
+set eco_cell_padding 1

@@ -39,8 +39,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # chip's TopMetal2 straps, assumed horizontal at 100 um per net with VDD and
 # VSS 50 um apart. scripts/power_sources.py writes them from the routed DEF
 # into the included sources file (make power-sources).
+# The workload runs at the speed grade's period.
 [power]
-workload = "+test=workload +pupil_lanes=4"
+workload = "+test=workload +pupil_lanes=4 +period_ns=7.407"
 
 # DECKS
 # The block has about 47,000 cells on a core of 5.1 mm2, where the extra rules run
