@@ -105,23 +105,36 @@ def rename_text(source, target, top, product):
 # must equal the as-built view line for line. A GDS is compared shape by shape
 # in every cell and layer, with the same cell tree, after its top cell takes
 # the design's name again in memory.
-def layout_differences(database, reference, layout):
+def layout_differences(database, reference, layout, top_label):
     differences = []
-    where = {"cell": "-"}
+    where = {"cell": "-", "layer": "-"}
     side_name = {"a": "as-built", "b": "delivered"}
     diff = database.LayoutDiff()
 
     def begin_cell(cell_a, cell_b):
         where["cell"] = (cell_a or cell_b).name
+        if cell_a is not None and cell_a.cell_index() == reference.top_cell().cell_index():
+            where["cell"] = top_label
+
+    def begin_layer(layer, index_a, index_b):
+        where["layer"] = str(layer)
 
     def record(kind, side):
-        return lambda item, *rest: differences.append(
-            f"{kind} only in the {side_name[side]} view, cell {where['cell']}: {item}")
+        return lambda item, properties: differences.append(
+            f"{kind} only in the {side_name[side]} view, cell {where['cell']} layer {where['layer']}: {item}")
+
+    def record_instance(side):
+        source = reference if side == "a" else layout
+        return lambda item, properties: differences.append(
+            f"instance of {source.cell(item.cell_index).name} only in the {side_name[side]} view, "
+            f"cell {where['cell']}: {item.trans}")
 
     diff.on_begin_cell(begin_cell)
-    for kind in ("polygon", "box", "path", "text", "edge", "instance"):
-        for side in side_name:
+    diff.on_begin_layer(begin_layer)
+    for side in side_name:
+        for kind in ("polygon", "box", "path", "text", "edge"):
             getattr(diff, f"on_{kind}_in_{side}_only")(record(kind, side))
+        getattr(diff, f"on_instance_in_{side}_only")(record_instance(side))
     for side in side_name:
         getattr(diff, f"on_cell_in_{side}_only")(lambda cell, side=side: differences.append(
             f"cell {cell.name} only in the {side_name[side]} view"))
@@ -129,7 +142,9 @@ def layout_differences(database, reference, layout):
             f"layer {layer} only in the {side_name[side]} view"))
     diff.on_bbox_differs(lambda box_a, box_b: differences.append(
         f"bounding box of {where['cell']}: {box_a} as built, {box_b} delivered"))
-    if not diff.compare(reference, layout, 0) and not differences:
+
+    # Only the verbose comparison names each shape or instance that differs.
+    if not diff.compare(reference, layout, database.LayoutDiff.Verbose) and not differences:
         differences.append("a difference that the comparison did not name")
     return differences
 
@@ -157,9 +172,10 @@ def check_gds(built, delivered, top, product):
         return problems, ""
 
     layout.rename_cell(layout.cell(product).cell_index(), top)
-    differences = layout_differences(database, reference, layout)
+    differences = layout_differences(database, reference, layout, f"{product} (as built {top})")
     if differences:
-        problems.append(f"{len(differences)} differences in shapes or cell tree, such as {differences[0]}")
+        count = f"{len(differences)} {'difference' if len(differences) == 1 else 'differences'}"
+        problems.append(f"{count} in shapes or cell tree, such as {differences[0]}")
     return problems, "the top cell's name"
 
 
