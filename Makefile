@@ -528,32 +528,46 @@ eco-closure-checks: $(CLOSURE_FLOW)/eco_closure.odb
 # parasitics from one session per corner, timed with the functional
 # constraints less their driving cells. The interface description of each
 # revision is the base one with the revision's patches applied.
+# The views are written under the design's top, dms_eye, the name that the
+# sign-off judges. The full size delivers them so. A derivative's views are
+# written into as_built/ first, and then into the revision's folder under the
+# product's name, with each copy held to its source but for that name.
 # $(call handoff_views,REVISION,ROUTED_BASENAME,GDS,DOC_PATCHES)
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := slow typical fast
+VIEW_NAME := $(PRODUCT)
+VIEWS_BUILT := $(HANDOFF)$(if $(filter-out $(TOP),$(VIEW_NAME)),/as_built)
 define handoff_views
 	@echo "== hand-off views of the $(1) revision"
-	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	@cp $(3) $(HANDOFF)/$(1)/$(TOP).gds
-	@cp $(2).v $(HANDOFF)/$(1)/$(TOP).v
-	@cp doc/interface.rst $(HANDOFF)/$(1)/interface.rst
-	@for p in $(4); do patch -s --no-backup-if-mismatch $(HANDOFF)/$(1)/interface.rst < $$p || exit 1; done
-	@grep -v "^ *set_driving_cell" $(SDC_FUNC) > $(HANDOFF)/$(1)/views.sdc
+	@rm -rf $(sort $(HANDOFF)/$(1) $(VIEWS_BUILT)/$(1)) && mkdir -p $(VIEWS_BUILT)/$(1)
+	@cp $(3) $(VIEWS_BUILT)/$(1)/$(TOP).gds
+	@cp $(2).v $(VIEWS_BUILT)/$(1)/$(TOP).v
+	@cp doc/interface.rst $(VIEWS_BUILT)/$(1)/interface.rst
+	@for p in $(4); do patch -s --no-backup-if-mismatch $(VIEWS_BUILT)/$(1)/interface.rst < $$p || exit 1; done
+	@grep -v "^ *set_driving_cell" $(SDC_FUNC) > $(VIEWS_BUILT)/$(1)/views.sdc
 	@for mode in func shift; do \
-	  STAGE_IN=$(abspath $(2).odb) VIEW_DIR=$(abspath $(HANDOFF)/$(1)) VIEW_CORNER=slow \
-	  VIEW_SDC=$(abspath constraints/$$mode.sdc) VIEW_SDC_OUT=$(abspath $(HANDOFF)/$(1))/$(TOP)_$$mode.sdc \
+	  STAGE_IN=$(abspath $(2).odb) VIEW_DIR=$(abspath $(VIEWS_BUILT)/$(1)) VIEW_CORNER=slow \
+	  VIEW_SDC=$(abspath constraints/$$mode.sdc) VIEW_SDC_OUT=$(abspath $(VIEWS_BUILT)/$(1))/$(TOP)_$$mode.sdc \
 	  VIEW_WRITE="sdc $$([ $$mode = func ] && echo lef)" \
-	  $(call run_stage,flow/handoff.tcl,$(HANDOFF)/$(1)/handoff_$$mode.log) || { tail -5 $(HANDOFF)/$(1)/handoff_$$mode.log; exit 1; }; \
-	  grep -h "^handoff:" $(HANDOFF)/$(1)/handoff_$$mode.log; \
+	  $(call run_stage,flow/handoff.tcl,$(VIEWS_BUILT)/$(1)/handoff_$$mode.log) || { tail -5 $(VIEWS_BUILT)/$(1)/handoff_$$mode.log; exit 1; }; \
+	  grep -h "^handoff:" $(VIEWS_BUILT)/$(1)/handoff_$$mode.log; \
 	done
 	@for corner in $(VIEW_CORNERS); do \
-	  STAGE_IN=$(abspath $(2).odb) VIEW_DIR=$(abspath $(HANDOFF)/$(1)) VIEW_CORNER=$$corner \
-	  VIEW_SDC=$(abspath $(HANDOFF)/$(1))/views.sdc VIEW_WRITE=lib \
-	  $(call run_stage,flow/handoff.tcl,$(HANDOFF)/$(1)/handoff_$$corner.log) || { tail -5 $(HANDOFF)/$(1)/handoff_$$corner.log; exit 1; }; \
-	  grep -h "^handoff:" $(HANDOFF)/$(1)/handoff_$$corner.log; \
+	  STAGE_IN=$(abspath $(2).odb) VIEW_DIR=$(abspath $(VIEWS_BUILT)/$(1)) VIEW_CORNER=$$corner \
+	  VIEW_SDC=$(abspath $(VIEWS_BUILT)/$(1))/views.sdc VIEW_WRITE=lib \
+	  $(call run_stage,flow/handoff.tcl,$(VIEWS_BUILT)/$(1)/handoff_$$corner.log) || { tail -5 $(VIEWS_BUILT)/$(1)/handoff_$$corner.log; exit 1; }; \
+	  grep -h "^handoff:" $(VIEWS_BUILT)/$(1)/handoff_$$corner.log; \
 	done
-	@python3 scripts/pin_order.py $(2).def $(HANDOFF)/$(1)/$(TOP)_pins.csv
-	@rm -f $(HANDOFF)/$(1)/views.sdc
+	@python3 scripts/pin_order.py $(2).def $(VIEWS_BUILT)/$(1)/$(TOP)_pins.csv
+	@rm -f $(VIEWS_BUILT)/$(1)/views.sdc
+	$(if $(filter-out $(TOP),$(VIEW_NAME)),$(call handoff_rename,$(1)))
+endef
+
+# $(call handoff_rename,REVISION)
+define handoff_rename
+	@$${PYTHON_EXE:-python3} scripts/handoff_names.py rename $(VIEWS_BUILT)/$(1) $(HANDOFF)/$(1) $(TOP) $(VIEW_NAME)
+	@$${PYTHON_EXE:-python3} scripts/handoff_names.py check $(VIEWS_BUILT)/$(1) $(HANDOFF)/$(1) $(TOP) $(VIEW_NAME) \
+	  > $(VIEWS_BUILT)/$(1)/handoff_names.log; status=$$?; grep -h "FAIL\|PASS" $(VIEWS_BUILT)/$(1)/handoff_names.log; exit $$status
 endef
 
 .PHONY: handoff-base handoff-glint handoff-bias handoff-closure
