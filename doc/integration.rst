@@ -18,6 +18,8 @@ Four revisions are delivered:
 ``make handoff`` builds the views of each revision from its own routed database into ``build/handoff/base``, ``build/handoff/glint``, ``build/handoff/bias`` and ``build/handoff/closure``, and writes ``build/handoff/compare.txt``, which says view by view whether the four revisions' files are equal.
 The column below is from release run r10, which built base, glint and bias.
 The closure revision has not been through a release run yet, so its views are not in the column.
+The file names are those of the full size.
+A derivative's views carry its product's name in place of dms_eye (see Products and cell names).
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +61,67 @@ These are hclk registers outside the configuration set, so a write takes effect 
 Each record is compared with the LEVEL that stands in the cycle the record arrives.
 The eyes-closed bit drives the same irq port as the other interrupt bits.
 A revision is chosen by taking its GDS, netlist, timing views and parasitics together.
+
+Products and cell names
+-----------------------
+
+One design is built as three products, each with its own build folder and sign-off configurations, chosen by ``make PRODUCT=...``.
+Each product's views carry its own cell name, so that the three can stand in one chip library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - PRODUCT
+     - signed-off GDS, top cell dms_eye
+     - hand-off views and their cell name
+   * - full size, 115 MHz
+     - dms_eye (the default)
+     - build/flow/dms_eye.gds
+     - build/handoff/REVISION, dms_eye
+   * - compact derivative, 115 MHz
+     - dms_eye_compact
+     - build/compact/flow/dms_eye.gds
+     - build/compact/handoff/REVISION, dms_eye_compact
+   * - speed grade, 135 MHz
+     - dms_eye_135
+     - build/135/flow/dms_eye.gds
+     - build/135/handoff/REVISION, dms_eye_135
+
+The glint, bias and closure revisions' GDS are in eco_glint/flow, eco_bias/flow and eco_closure/flow of the same build folder, each with the top cell dms_eye.
+
+In a derivative's views the product's name replaces dms_eye in the file names (dms_eye_compact.gds, dms_eye_compact_slow.lib, dms_eye_compact_pins.csv and so on) and in every place where a view names its own cell or design:
+
+- the GDS top cell
+- the LEF MACRO, with its FOREIGN and END lines
+- the Liberty library (dms_eye_compact_slow) and its cell
+- the netlist's module
+- the SPEF design (``*DESIGN``)
+- ``current_design`` in both SDC files
+
+Nothing else changes.
+Ports, pin shapes, instance and net names, and every cell below the top keep their names.
+The cells below the top are kit cells, the SRAM's own cells and vias, which have the same names and the same layout in all three products (compared cell by cell on the three base GDS), so the libraries merge without a clash.
+The interface description still names the design dms_eye, because a derivative has the same ports and registers.
+
+Inside the sign-off every product is the design dms_eye.
+The RTL top, the synthesized and routed netlists, the routed database and the GDS that DRC and LVS judge all keep that name, so equivalence runs on the netlists as built and LVS on the layout as built, both with the top dms_eye.
+The signed-off GDS of release 1.3 (full size) and release 1.4 (compact) therefore stay as they are and need no new sign-off.
+Release 1.4 delivered the compact views under the name dms_eye, and they now carry dms_eye_compact.
+
+A derivative's views are first written under dms_eye into handoff/as_built/REVISION of its build folder.
+scripts/handoff_names.py then writes the copies under the product's name and holds each to its source.
+The GDS is compared shape by shape on every layer of every cell, with the same cell tree, after its top cell takes the name dms_eye again in memory.
+Every other view is compared line by line, and a line may differ only by the name in one of the statements listed above.
+A copy that differs in anything else, a missing view, a file left over or a name statement still reading dms_eye fails ``make handoff``.
+The full size's views are written straight into build/handoff/REVISION, as before.
+
+The sign-off command cannot judge a renamed layout.
+It takes the top from the design description, where the same name is the top module of the RTL, and it has no setting for another top cell.
+A configuration with a top-cell key (``files.top`` or ``decks.topcell``) is refused as an unknown setting.
+DRC and LVS hold the GDS to the routed database and accept added shapes only in the design's top cell, with no wrapper cell above it.
+A product-named GDS is therefore never signed off itself.
+It is the signed-off GDS under another name, and the check above ties the two together.
 
 Placement and pins
 ------------------
