@@ -625,3 +625,21 @@ $(FLOW)/final.png: $(ROUTED).odb flow/picture.tcl
 
 $(CLOSURE_FLOW)/eco_closure_region.png: $(CLOSURE_FLOW)/eco_closure.odb scripts/eco_picture.py
 	@$${PYTHON_EXE:-python3} scripts/eco_picture.py $(CLOSURE_FLOW)/eco_closure.def $(CLOSURE_FLOW)/eco_closure_nets.txt $@
+
+# PATH CLASSES
+# The worst setup path of each class at the slow corner on the routed,
+# extracted layout (SRAM read, SRAM write, register to register, ports and
+# crossings), and the worst SRAM read stage by stage, for comparing products.
+# The sign-off's reports keep five paths per group and the worst path per
+# endpoint, which leave most classes out.
+PATH_CLASSES := $(REPORTS)/path_classes.rpt
+
+.PHONY: path-classes
+
+$(PATH_CLASSES): private PNR_THREADS := 4
+$(PATH_CLASSES): $(ROUTED).odb scripts/path_classes.tcl $(SDC_FUNC) signoff/$(PRODUCT).limits.toml
+	@PATHS_DEF=$(abspath $(ROUTED).def) PATHS_SPEF=$(abspath $(ROUTED).slow.spef) PATHS_REPORT=$(abspath $@) \
+	  $(call run_view,scripts/path_classes.tcl,$(basename $@).log) \
+	  ; status=$$?; grep -h "^path_classes" $(basename $@).log; exit $$status
+
+path-classes: $(PATH_CLASSES)
