@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
+CHECKOUT = os.path.dirname(SCRIPTS)
 REVISIONS = ("glint", "bias", "closure")
 
 
@@ -22,12 +23,6 @@ class Found:
         self.text = text
         self.number = number
         self.source = source
-
-
-class NotGiven:
-    text = "not given"
-    number = None
-    source = "no channel file given"
 
 
 def grouped(value):
@@ -53,6 +48,10 @@ def last_match(pattern, text, path):
     return matches[-1]
 
 
+def made_by(target, path, build):
+    return f"make {target} ({build.relative(path)})"
+
+
 # BUILD FOLDER
 
 class Build:
@@ -60,24 +59,42 @@ class Build:
         self.folder = os.path.abspath(folder)
         self.product = product
         self.flow = os.path.join(self.folder, "flow")
+        self.reports_folder = os.path.join(self.flow, "reports")
         self.signoff = {}
         self.signoff_root = os.path.join(self.folder, "signoff")
         # A product built in a subfolder (build/compact) has its sign-off outputs
-        # beside the other product's, under the parent's signoff folder.
+        # beside the other products', under the parent's signoff folder. Only
+        # outputs under the product's own name count.
         for root in (self.signoff_root, os.path.join(os.path.dirname(self.folder), "signoff")):
             found = {}
             for path in sorted(glob.glob(os.path.join(root, "*"))):
                 base, _, revision = os.path.basename(path).partition("-")
-                if os.path.isdir(path):
-                    found.setdefault(base, {})[revision or "base"] = path
-            if product in found or len(found) == 1 and root == self.signoff_root:
-                self.signoff = found.get(product) or next(iter(found.values()))
+                if base == product and os.path.isdir(path):
+                    found[revision or "base"] = path
+            if found:
+                self.signoff = found
                 self.signoff_root = root
                 break
         self.reports = {}
+        self.cache = {}
 
     def relative(self, path):
         return os.path.relpath(path, self.folder)
+
+    def shown(self, text):
+        # Paths in a message, relative to the build folder as in the sources.
+        text = text.replace(self.folder + os.sep, "")
+        return text.replace(os.path.dirname(self.folder) + os.sep, ".." + os.sep)
+
+    def once(self, key, read):
+        if key not in self.cache:
+            try:
+                self.cache[key] = read()
+            except Missing as missing:
+                self.cache[key] = missing
+        if isinstance(self.cache[key], Missing):
+            raise self.cache[key]
+        return self.cache[key]
 
     def signoff_folder(self, revision="base"):
         if revision not in self.signoff:
@@ -200,7 +217,7 @@ def routed_utilisation(build):
     def from_log():
         path = os.path.join(build.flow, "reports", "utilization.log")
         value = float(last_match(r"^utilization_pct ([\d.]+)", read_text(path), path))
-        return Found(f"{value:.1f} %", value, f"{build.relative(path)} utilization_pct")
+        return Found(f"{value:.1f} %", value, made_by("utilization", path, build) + " utilization_pct")
 
     return first_of(from_report, from_log)
 
@@ -268,49 +285,94 @@ def wire_length(build):
     return first_of(from_report, from_log, from_def)
 
 
-def congestion_report(path):
-    text = read_text(path)
-    edges = re.findall(r"capacity:(\d+) usage:(\d+)", text)
-    if text.strip() and not edges:
-        raise Missing(f"{path} (no 'capacity: usage:' entries)")
-    over = sum(max(0, int(usage) - int(capacity)) for capacity, usage in edges)
-    return len(edges), over
+def route_segments(build):
+    # The route stage's log: the first global route runs up to the router's
+    # run-time line, and the incremental route after repair lies between the
+    # last repair and the start of detailed routing.
+    path = os.path.join(build.flow, "8_route.log")
+    lines = read_text(path).splitlines()
+    if "STAGE DONE: route" not in lines:
+        raise Missing(f"{path} (no 'STAGE DONE: route')")
+
+    def find(pattern, last=False):
+        found = [index for index, line in enumerate(lines) if re.match(pattern, line)]
+        if not found:
+            raise Missing(f"{path} (no line matching '{pattern}')")
+        return found[-1] if last else found[0]
+
+    first_end = find(r"\[INFO LPN-0001\] global_route:")
+    repair_end = find(r"\[INFO LPN-0001\] repair_timing:", last=True)
+    detail_start = find(r"\[INFO DRT-0194\] Start detail routing")
+    if not first_end < repair_end < detail_start:
+        raise Missing(f"{path} (global route, repair and detailed route out of order)")
+    return path, {"first route": lines[:first_end + 1], "after repair": lines[repair_end + 1:detail_start]}
+
+
+def plural(count, noun):
+    return f"{count} {noun}" if count == 1 else f"{count} {noun}s"
+
+
+OVERFLOW_PROGRESS = ("GRT-9038", "GRT-0101", "GRT-0102")
+
+
+def router_overflow(lines, path, where):
+    # The router's own figure: GRT-9010 names the gcell edges over their
+    # adjusted capacity, and the final congestion report (GRT-0096, printed
+    # with -verbose) gives the total. Without overflow and without -verbose
+    # the router prints neither, and then there is no figure.
+    figure = None
+    in_final = False
+    for line in lines:
+        match = re.match(r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", line)
+        if match:
+            edges, tracks = int(match.group(1)), int(match.group(2))
+            figure = (tracks, f"{plural(tracks, 'track')} over the adjusted capacity on {plural(edges, 'gcell edge')}",
+                      "GRT-9010")
+            continue
+        if line.startswith("[INFO GRT-0096] Final congestion report"):
+            in_final = True
+            continue
+        match = re.match(r"Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s*(\d+) /\s*(\d+)$", line)
+        if in_final and match:
+            in_final = False
+            if figure is None or figure[2] != "GRT-9010":
+                tracks = int(match.group(3))
+                figure = (tracks, f"{plural(tracks, 'track')} in all", "GRT-0096 total")
+            continue
+        mentions = re.search(r"GRT-(\d+)\].*(?i:overflow|congestion|capacity)", line)
+        if mentions and f"GRT-{mentions.group(1)}" not in OVERFLOW_PROGRESS:
+            raise Missing(f"{path} (unparsed router line, {where}: '{line.strip()}')")
+    if figure is None:
+        raise Missing(f"{path} (no overflow figure of the router, {where})")
+    return figure
 
 
 def overflow(build):
-    route_log = os.path.join(build.flow, "8_route.log")
-    text = read_text(route_log)
-    if "STAGE DONE: route" not in text:
-        raise Missing(f"{route_log} (no 'STAGE DONE: route')")
+    path, segments = route_segments(build)
     result = {}
-    for label, name in (("global-route overflow, first route", "congestion.rpt"),
-                        ("global-route overflow, after repair", "congestion_repaired.rpt")):
-        path = os.path.join(build.flow, "reports", name)
-        if os.path.exists(path):
-            edges, over = congestion_report(path)
-            result[label] = Found(f"{over} tracks on {edges} gcell edges", over, build.relative(path))
-        elif "allow_congestion" in text:
-            result[label] = Missing(f"{path} (absent, and the route allowed congestion)")
-        else:
-            # The router writes its congestion report only when overflow is left, and
-            # without -allow_congestion a route with overflow stops the stage.
-            result[label] = Found("0 (no congestion report)", 0, f"{build.relative(path)} not written, {build.relative(route_log)} done")
+    for where, lines in segments.items():
+        label = f"global-route overflow, {where} (tracks)"
+        try:
+            tracks, text, line = router_overflow(lines, path, where)
+            result[label] = Found(text, tracks, f"{build.relative(path)} {line}, {where}")
+        except Missing as missing:
+            result[label] = missing
     return result
 
 
-def channel_budget(path):
-    if path is None:
-        return NotGiven()
+def channel_use(build):
+    path = os.path.join(build.reports_folder, "channel_use.rpt")
     text = read_text(path)
-    lines = [line for line in text.splitlines() if line.startswith("channel_budget:") and "worst" in line]
+    lines = [line for line in text.splitlines() if line.startswith("channel_budget:")]
     if not lines:
-        raise Missing(f"{path} (no 'channel_budget:' line naming the worst)")
-    summary = lines[-1]
-    match = re.search(r"worst ratio (\d+(?:\.\d+)?|inf)\b", summary)
+        raise Missing(f"{path} (no 'channel_budget:' line)")
+    match = re.match(r"channel_budget: (PASS|FAIL) router, (?:.*, )?worst ratio (\d+(?:\.\d+)?|inf) at (.+) "
+                     r"\((\d+) of (\d+) tracks\)$", lines[-1])
     if not match:
-        raise Missing(f"{path} (no ratio in '{summary}')")
-    value = float(match.group(1))
-    return Found(f"{value:g} ({literal(summary[len('channel_budget:'):].strip())})", value, path)
+        raise Missing(f"{path} (unparsed '{lines[-1]}')")
+    verdict, ratio, cut, used, tracks = match.groups()
+    value = float(ratio)
+    return Found(f"{ratio} {verdict}, {cut} ({used} of {tracks} tracks)", value, made_by("channel-use", path, build))
 
 
 # TIMING
@@ -388,6 +450,70 @@ def hold_fast(build):
     return first_of(from_report, from_table)
 
 
+# PATH CLASSES
+# The worst setup path of each class at the slow corner and the worst SRAM
+# read stage by stage, from the report of make path-classes.
+CLASSES = (("sram_read", "SRAM read"), ("sram_write", "SRAM write"), ("logic", "register to register"),
+           ("ports", "port at either end"), ("crossings", "clk_core and hclk crossing"))
+READ_STAGES = (("launch_clock", "launch clock at the SRAM clock pin"),
+               ("clock_to_dout", "SRAM clock to A_DOUT"),
+               ("dout_to_register", "A_DOUT to the register"),
+               ("capture_clock", "capture clock at the register"),
+               ("setup_time", "register setup time"),
+               ("uncertainty", "setup uncertainty"),
+               ("reconvergence_credit", "reconvergence pessimism credit"))
+
+
+def path_classes_report(build):
+    def read():
+        path = os.path.join(build.reports_folder, "path_classes.rpt")
+        text = read_text(path)
+        if not re.search(r"^path_classes: \d+ classes at the slow corner$", text, re.M):
+            raise Missing(f"{path} (no closing 'path_classes:' line)")
+        classes, stages = {}, {}
+        for line in text.splitlines():
+            words = line.split("\t")
+            try:
+                if words[0] == "path_class" and len(words) == 7:
+                    classes[words[1]] = (float(words[2]), words[3], words[4], words[5], words[6])
+                elif words[0] == "read_stage" and len(words) == 3:
+                    stages[words[1]] = float(words[2])
+                elif words[0] in ("path_class", "read_stage"):
+                    raise ValueError(line)
+            except ValueError:
+                raise Missing(f"{path} (unparsed '{line}')") from None
+        for key, _ in CLASSES:
+            if key not in classes:
+                raise Missing(f"{path} (no path of class {key})")
+        for key, _ in READ_STAGES:
+            if key not in stages:
+                raise Missing(f"{path} (no read stage {key})")
+        return classes, stages, made_by("path-classes", path, build)
+
+    return build.once("path_classes", read)
+
+
+def path_classes(build):
+    classes, _, source = path_classes_report(build)
+    result = {}
+    for key, what in CLASSES:
+        slack, start, end, launch, capture = classes[key]
+        clocks = f" ({launch} to {capture})" if key == "crossings" else ""
+        result[f"worst setup path, {what}, slow (ns)"] = \
+            Found(f"{slack:.4f} {literal(start)} to {literal(end)}{clocks}", slack, source)
+    return result
+
+
+def read_stages(build):
+    _, stages, source = path_classes_report(build)
+    result = {}
+    for key, what in READ_STAGES:
+        result[f"worst SRAM read: {what} (ns)"] = Found(f"{stages[key]:.4f}", stages[key], source)
+    return result
+
+
+# HOLD AND CLOCK TREE
+
 def hold_cells(build):
     tried = []
     for path in (os.path.join(build.flow, "9_finish.def"),
@@ -404,7 +530,7 @@ def hold_cells(build):
                   re.findall(r"^hold_cells: (sram|registers)\s+(\d+) delay cells,\s+(\d+) hold buffers", output, re.M))
     if run.returncode != 0 or set(places) != {"sram", "registers"}:
         raise Missing(f"hold_cells.py {path} (exit {run.returncode}: {output.strip()[-200:]})")
-    source = f"hold_cells.py {build.relative(path)}"
+    source = f"{build.relative(path)}, counted by scripts/hold_cells.py"
     delay = sum(pair[0] for pair in places.values())
     buffers = sum(pair[1] for pair in places.values())
     sram = sum(places["sram"])
@@ -415,15 +541,232 @@ def hold_cells(build):
     }
 
 
+def clock_report(build):
+    def read():
+        path = os.path.join(build.reports_folder, "clock_tree.rpt")
+        return read_text(path), path, made_by("clock-report", path, build)
+
+    return build.once("clock_report", read)
+
+
 def clock_tree(build):
-    path = os.path.join(build.flow, "reports", "clock_tree.rpt")
-    text = read_text(path)
+    text, path, source = clock_report(build)
     insertion = float(last_match(r"^clock_tree_report: insertion delay ([\d.]+) ns", text, path))
-    skew = float(last_match(r"^clock_tree_report: skew ([\d.]+) ns", text, path))
-    source = build.relative(path)
+    skew = float(last_match(r"^clock_tree_report: skew ([\d.]+) ns over every sink", text, path))
     return {
         "clk_core insertion delay, slow (ns)": Found(f"{insertion:.3f}", insertion, source),
         "clk_core skew over every sink, slow (ns)": Found(f"{skew:.3f}", skew, source),
+    }
+
+
+# USEFUL SKEW
+# The planned offset of the SRAM clock pins is the product's setting, and the
+# routed offsets are those of the clock report on the extracted layout.
+
+PLANNED = {}
+
+
+def planned_offset(product):
+    if product not in PLANNED:
+        try:
+            PLANNED[product] = product_setting(product)
+        except Missing as missing:
+            PLANNED[product] = missing
+    if isinstance(PLANNED[product], Missing):
+        raise PLANNED[product]
+    return PLANNED[product]
+
+
+def product_setting(product):
+    make = subprocess.run(["make", "-s", "--no-print-directory", "-C", CHECKOUT, f"PRODUCT={product}",
+                           "--eval", "product-settings: ; @echo $(FLOW_SETTINGS_EXTRA)", "product-settings"],
+                          capture_output=True, text=True)
+    if make.returncode != 0:
+        raise Missing(f"make PRODUCT={product} (exit {make.returncode}: {make.stderr.strip()[-200:]})")
+    extra = make.stdout.strip()
+    environment = dict(os.environ, FLOW_SETTINGS_EXTRA=extra)
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    settings = os.path.join(CHECKOUT, "flow", "settings.tcl")
+    tcl = subprocess.run(["tclsh"], input=f"source {{{settings}}}\nputs $sram_clock_early_target\n",
+                         capture_output=True, text=True, env=environment)
+    try:
+        target = float(tcl.stdout.strip())
+    except ValueError:
+        raise Missing(f"{settings} sram_clock_early_target (tclsh: {(tcl.stdout + tcl.stderr).strip()[-200:]})") from None
+    setter = settings
+    if extra and re.search(r"^\s*set\s+sram_clock_early_target\s", read_text(extra), re.M):
+        setter = extra
+    return -target, f"{os.path.relpath(setter, CHECKOUT)} sram_clock_early_target"
+
+
+def planned_skew(build):
+    planned, source = planned_offset(build.product)
+    return Found(f"{planned:+.3f}", planned, source)
+
+
+def routed_skew(build):
+    text, path, source = clock_report(build)
+    pins = re.findall(r"^clock_tree_report: (\S+/A_CLK)\s+[\d.]+ ns \(([-+][\d.]+) from the register mean"
+                      r"(?:, planned ([-+][\d.]+))?\)$", text, re.M)
+    count = re.search(r"^clock_tree_report: \d+ register and (\d+) SRAM clock pins", text, re.M)
+    if not count or not pins or int(count.group(1)) != len(pins):
+        raise Missing(f"{path} (SRAM clock pin lines and their count)")
+    try:
+        planned, _ = planned_offset(build.product)
+    except Missing:
+        planned = None
+    result = {}
+    for pin, offset, reported in sorted(pins):
+        value = float(offset)
+        # A report written under other settings than the checkout's says so.
+        note = ""
+        if reported and planned is not None and abs(float(reported) - planned) > 0.0005:
+            note = f" (report planned {reported})"
+        result[f"{pin} offset from the register mean, routed (ns)"] = Found(f"{value:+.3f}{note}", value, source)
+    early = float(last_match(r"^clock_tree_report: SRAM clock pins at most (-?[\d.]+) ns early", text, path))
+    result["SRAM clock pins, earliest before the register mean, routed (ns)"] = Found(f"{early:.3f}", early, source)
+    return result
+
+
+# SIZING AND BUFFERING
+# Cells and area that repair and the tree add in each layout stage, from the
+# stage logs. Every repair table must end in its final row, whose totals
+# count; a repair with nothing to do prints no table.
+TABLES = {
+    "design": (r"^Iteration \|\s+Area\s+\| Resized \| Buffers \| Nets repaired", 6),
+    "setup": (r"^\s+Iter\s+\| Removed \| Resized \| Inserted \| Cloned", 11),
+    "hold": (r"^Iteration \| Resized \| Buffers \| Cloned Gates", 8),
+}
+
+
+def repair_totals(text, path):
+    totals = dict.fromkeys(("design buffers", "removed", "inserted", "cloned", "hold buffers", "resized"), 0)
+    finals = dict.fromkeys(TABLES, 0)
+    for line in text.splitlines():
+        if not re.match(r"^\s+final \|", line):
+            continue
+        fields = [field.strip() for field in line.split("|")]
+        kind = next((name for name, (_, width) in TABLES.items() if width == len(fields)), None)
+        if kind is None:
+            raise Missing(f"{path} (unparsed repair row '{line.strip()}')")
+        try:
+            if kind == "design":
+                totals["resized"] += int(fields[2])
+                totals["design buffers"] += int(fields[3])
+            elif kind == "setup":
+                totals["removed"] += int(fields[1])
+                totals["resized"] += int(fields[2])
+                totals["inserted"] += int(fields[3])
+                totals["cloned"] += int(fields[4])
+            else:
+                totals["resized"] += int(fields[1])
+                totals["hold buffers"] += int(fields[2])
+                totals["cloned"] += int(fields[3])
+        except ValueError:
+            raise Missing(f"{path} (unparsed repair row '{line.strip()}')") from None
+        finals[kind] += 1
+    for kind, (header, _) in TABLES.items():
+        opened = len(re.findall(header, text, re.M))
+        if opened != finals[kind]:
+            raise Missing(f"{path} ({plural(opened, kind + ' repair table')}, {plural(finals[kind], 'final row')})")
+    totals["added"] = (totals["design buffers"] + totals["inserted"] - totals["removed"] + totals["cloned"]
+                       + totals["hold buffers"])
+    return totals
+
+
+def stage_log(build, name):
+    path = os.path.join(build.flow, f"{name}.log")
+    text = read_text(path)
+    if not re.search(r"^STAGE DONE: ", text, re.M):
+        raise Missing(f"{path} (no 'STAGE DONE')")
+    return text, path
+
+
+def area_line(pattern, text, path):
+    return float(last_match(pattern, text, path))
+
+
+MOVABLE_AREA = r"^\[INFO DPL-0007\] Movable instances area: ([\d.]+) um\^2"
+DESIGN_AREA = r"^Design area ([\d.]+) um\^2"
+
+
+def repair_text(totals):
+    parts = []
+    if totals["design buffers"]:
+        parts.append(f"design rules {grouped(totals['design buffers'])}")
+    parts.append(f"setup +{grouped(totals['inserted'])} -{grouped(totals['removed'])}")
+    if totals["cloned"]:
+        parts.append(f"cloned {grouped(totals['cloned'])}")
+    parts.append(f"hold {grouped(totals['hold buffers'])}")
+    return ", ".join(parts)
+
+
+def placement_repair(build):
+    text, path = stage_log(build, "6_place_detail")
+    global_text, global_path = stage_log(build, "4_place_global")
+    totals = repair_totals(text, path)
+    ports = re.findall(r"^\[INFO RSZ-002[78]\] Inserted (\d+) \S+ (?:input|output) buffers", text, re.M)
+    if len(ports) != 2:
+        raise Missing(f"{path} (RSZ-0027 and RSZ-0028 port buffer lines)")
+    ports = sum(int(count) for count in ports)
+    added = ports + totals["added"]
+    before = area_line(r"^\[INFO GPL-1014\] Final placement area: ([\d.]+)", global_text, global_path)
+    after = area_line(MOVABLE_AREA, text, path)
+    added_area = round(after - before)
+    source = f"{build.relative(path)} repair tables"
+    return {
+        "placement repair: cells added": Found(f"{grouped(added)} (ports {ports}, {repair_text(totals)})", added, source),
+        "placement repair: cells resized": Found(grouped(totals["resized"]), totals["resized"], source),
+        "placement repair: movable cell area added (um2)": Found(
+            grouped(added_area), added_area,
+            f"{build.relative(global_path)} GPL-1014 to {build.relative(path)} DPL-0007"),
+    }
+
+
+def tree_stage(build):
+    text, path = stage_log(build, "7_cts")
+    placed_text, placed_path = stage_log(build, "6_place_detail")
+    totals = repair_totals(text, path)
+    builder = [int(count) for count in re.findall(r"^\[INFO CTS-0018\]\s+Created (\d+) clock buffers", text, re.M)]
+    trunk = len(re.findall(r"^cts: trunk \S+\s+at ", text, re.M))
+    pads = int(last_match(r"^cts: (\d+) pads in front of taps and gates", text, path))
+    sram = int(last_match(r"^cts: (\d+) buffers in front of SRAM clock pins", text, path))
+    if not builder or not trunk:
+        raise Missing(f"{path} (CTS-0018 and 'cts: trunk' lines)")
+    tree = sum(builder) + trunk + pads + sram
+    before = area_line(DESIGN_AREA, placed_text, placed_path)
+    after = area_line(DESIGN_AREA, text, path)
+    added_area = round(after - before)
+    source = f"{build.relative(path)} CTS-0018, 'cts:' lines"
+    repair_source = f"{build.relative(path)} repair tables"
+    return {
+        "tree stage: clock tree cells added": Found(
+            f"{grouped(tree)} (tree builder {grouped(sum(builder))}, trunk {trunk}, pads {pads}, SRAM clock {sram})",
+            tree, source),
+        "tree stage: repair cells added": Found(f"{grouped(totals['added'])} ({repair_text(totals)})",
+                                                totals["added"], repair_source),
+        "tree stage: cells resized": Found(grouped(totals["resized"]), totals["resized"], repair_source),
+        "tree stage: cell area added (um2)": Found(
+            grouped(added_area), added_area,
+            f"{build.relative(placed_path)} to {build.relative(path)} 'Design area'"),
+    }
+
+
+def route_stage(build):
+    text, path = stage_log(build, "8_route")
+    tree_text, tree_path = stage_log(build, "7_cts")
+    totals = repair_totals(text, path)
+    before = area_line(MOVABLE_AREA, tree_text, tree_path)
+    after = area_line(MOVABLE_AREA, text, path)
+    added_area = round(after - before)
+    source = f"{build.relative(path)} repair tables"
+    return {
+        "route stage: repair cells added": Found(f"{grouped(totals['added'])} ({repair_text(totals)})",
+                                                 totals["added"], source),
+        "route stage: cells resized": Found(grouped(totals["resized"]), totals["resized"], source),
+        "route stage: movable cell area added (um2)": Found(
+            grouped(added_area), added_area,
+            f"{build.relative(tree_path)} to {build.relative(path)} DPL-0007"),
     }
 
 
@@ -445,8 +788,9 @@ def power(build):
     label = "clock tree cells' power (mW)"
     if run.returncode == 0 and match:
         value = float(match.group(1))
+        table = os.path.join(folder, "power", "instances.tsv")
         result[label] = Found(f"{value:.3f} ({100 * value / total:.1f} %)", value,
-                              f"power_split.py {build.relative(folder)}")
+                              f"{build.relative(table)}, split by scripts/power_split.py")
     else:
         result[label] = Missing(f"power_split.py {folder} (exit {run.returncode}: {(run.stdout + run.stderr).strip()[-200:]})")
     return result
@@ -487,7 +831,7 @@ def sea_reach(build):
     clusters, cells, share, area = last_match(
         r"^sea_reach: (\d+) clusters, (\d+) cells \(([\d.]+)% of \d+ placed cells\), (\d+) um2", text, path)
     distance, register = last_match(r"^sea_reach: \d+ registers, farthest ([\d.]+) um from a cluster \((\S+)\)", text, path)
-    source = build.relative(path)
+    source = made_by("sea-reach", path, build)
     return {
         "spare-cell sea, share of placed cells (%)": Found(f"{float(share):.2f} ({cells} cells, {area} um2, {clusters} clusters)",
                                                            float(share), source),
@@ -544,17 +888,15 @@ def eco_figures(build, revision):
 
 # TABLE
 
-def compare(full, compact, kind):
-    if isinstance(full, Missing) or isinstance(compact, Missing):
+def compare(first, second, kind):
+    if isinstance(first, Missing) or isinstance(second, Missing):
         return "missing"
-    if isinstance(full, NotGiven) or isinstance(compact, NotGiven):
-        return "not given"
-    if full.number is None or compact.number is None:
-        return "same" if full.text == compact.text else "differs"
+    if first.number is None or second.number is None:
+        return "same" if first.text == second.text else "differs"
     if kind == "ratio":
-        return f"{compact.number / full.number:.3f}" if full.number else "n/a"
-    difference = compact.number - full.number
-    digits = 0 if float(full.number).is_integer() and float(compact.number).is_integer() else 4 if kind == "slack" else 2
+        return f"{second.number / first.number:.3f}" if first.number else "n/a"
+    difference = second.number - first.number
+    digits = 0 if float(first.number).is_integer() and float(second.number).is_integer() else 4 if kind == "slack" else 2
     return f"{difference:+,.{digits}f}"
 
 
@@ -562,11 +904,11 @@ def cell(result):
     return "missing" if isinstance(result, Missing) else result.text
 
 
-def source_text(full, compact):
+def source_text(names, builds, results):
     sources = []
-    for name, result in zip(("full", "compact"), (full, compact)):
+    for name, build, result in zip(names, builds, results):
         if isinstance(result, Missing):
-            sources.append(f"{name}: tried {literal('; '.join(result.tried))}")
+            sources.append(f"{name}: tried {literal(build.shown('; '.join(result.tried)))}")
         else:
             sources.append((name, result.source))
     plain = [entry for entry in sources if isinstance(entry, tuple)]
@@ -580,53 +922,56 @@ def gather(build, group):
         result = group(build)
     except Missing as missing:
         return missing
-    except (ValueError, IndexError, KeyError, StopIteration) as error:
-        return Missing(f"unparsed input under {build.folder if build else 'the channel file'} ({error!r})")
+    except (ValueError, IndexError, KeyError, StopIteration, OSError) as error:
+        return Missing(f"unparsed input under {build.folder} ({error!r})")
     return result if isinstance(result, dict) else {None: result}
+
+
+GROUPS = [
+    ("area", outline_figures, "ratio"),
+    ("starting utilisation (%)", starting_utilisation, "diff"),
+    ("routed utilisation (%)", routed_utilisation, "diff"),
+    ("routed wire length (um)", wire_length, "ratio"),
+    ("global-route overflow", overflow, "diff"),
+    ("worst channel track use", channel_use, "diff"),
+    ("setup", setup_figures, "slack"),
+    ("path classes", path_classes, "slack"),
+    ("SRAM read stages", read_stages, "slack"),
+    ("SRAM clock pins, planned offset from the register mean (ns)", planned_skew, "slack"),
+    ("SRAM clock pins, routed offsets from the register mean (ns)", routed_skew, "slack"),
+    ("placement repair", placement_repair, "diff"),
+    ("tree stage", tree_stage, "diff"),
+    ("route stage", route_stage, "diff"),
+    ("hold WNS, func fast (ns)", hold_fast, "slack"),
+    ("hold cells", hold_cells, "diff"),
+    ("clock tree", clock_tree, "slack"),
+    ("power", power, "diff"),
+    ("IR drop", ir_drop, "diff"),
+    ("sea", sea_reach, "diff"),
+] + [(f"{revision} ECO", lambda build, revision=revision: eco_figures(build, revision), "diff")
+     for revision in REVISIONS]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("full", help="build folder of the full-size block")
-    parser.add_argument("compact", help="build folder of the compact derivative")
-    parser.add_argument("--full-run", help="run that made the full-size build, for the headings")
-    parser.add_argument("--compact-run", help="run that made the compact build, for the headings")
-    parser.add_argument("--full-product", default="dms_eye", help="sign-off name of the full size")
-    parser.add_argument("--compact-product", default="dms_eye_compact", help="sign-off name of the compact")
-    parser.add_argument("--channels-full", help="output of channel_budget.py on the full size")
-    parser.add_argument("--channels-compact", help="output of channel_budget.py on the compact")
+    parser.add_argument("builds", nargs=2, metavar="BUILD", help="build folders of products A and B")
+    parser.add_argument("--products", nargs=2, required=True, metavar=("A", "B"),
+                        help="product names, as make's PRODUCT and the sign-off outputs give them")
+    parser.add_argument("--runs", nargs=2, metavar=("RUN_A", "RUN_B"), help="runs that made the builds, for the headings")
     args = parser.parse_args()
 
     builds = []
-    for folder, product in ((args.full, args.full_product), (args.compact, args.compact_product)):
+    for folder, product in zip(args.builds, args.products):
         if not os.path.isdir(folder):
             sys.exit(f"product_compare: FAIL no build folder {folder}")
         builds.append(Build(folder, product))
-
-    groups = [
-        ("area", outline_figures, "ratio"),
-        ("starting utilisation (%)", starting_utilisation, "diff"),
-        ("routed utilisation (%)", routed_utilisation, "diff"),
-        ("routed wire length (um)", wire_length, "ratio"),
-        ("global-route overflow", overflow, "diff"),
-        ("worst channel track use", None, "diff"),
-        ("setup", setup_figures, "slack"),
-        ("hold WNS, func fast (ns)", hold_fast, "slack"),
-        ("hold cells", hold_cells, "diff"),
-        ("clock tree", clock_tree, "slack"),
-        ("power", power, "diff"),
-        ("IR drop", ir_drop, "diff"),
-        ("sea", sea_reach, "diff"),
-    ] + [(f"{revision} ECO", lambda build, revision=revision: eco_figures(build, revision), "diff")
-         for revision in REVISIONS]
+    runs = args.runs or [build.folder for build in builds]
+    names = list(args.products) if args.products[0] != args.products[1] else [f"{product} ({run})"
+                                                                            for product, run in zip(args.products, runs)]
 
     rows = []
-    for title, group, kind in groups:
-        if group is None:
-            results = [gather(None, lambda _, path=path: channel_budget(path))
-                       for path in (args.channels_full, args.channels_compact)]
-        else:
-            results = [gather(build, group) for build in builds]
+    for title, group, kind in GROUPS:
+        results = [gather(build, group) for build in builds]
         labels = []
         for result in results:
             if isinstance(result, dict):
@@ -636,23 +981,22 @@ def main():
         for label in labels:
             pair = [result if isinstance(result, Missing) else
                     result.get(label, Missing(f"no '{label}' in this build")) for result in results]
-            rows.append((label or title, pair[0], pair[1], kind))
+            rows.append((label or title, pair, kind))
 
-    full_run = args.full_run or builds[0].folder
-    compact_run = args.compact_run or builds[1].folder
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    heading = ["figure", f"full size ({full_run})", f"compact ({compact_run})", "compact against full", "source"]
-    table = [heading] + [[label, cell(full), cell(compact), compare(full, compact, kind), source_text(full, compact)]
-                         for label, full, compact, kind in rows]
+    heading = ["figure", f"{args.products[0]} ({runs[0]})", f"{args.products[1]} ({runs[1]})",
+               f"{args.products[1]} against {args.products[0]}", "source"]
+    table = [heading] + [[label, cell(pair[0]), cell(pair[1]), compare(pair[0], pair[1], kind),
+                          source_text(names, builds, pair)] for label, pair, kind in rows]
     for entries in table:
         for index, entry in enumerate(entries):
             print(f"   {'*' if index == 0 else ' '} - {entry}")
     print()
 
-    figures = sum(1 for _, full, compact, _ in rows for result in (full, compact) if not isinstance(result, NotGiven))
-    missing = sum(1 for _, full, compact, _ in rows for result in (full, compact) if isinstance(result, Missing))
+    figures = 2 * len(rows)
+    missing = sum(1 for _, pair, _ in rows for result in pair if isinstance(result, Missing))
     print(f"product_compare: {figures} figures, {missing} missing")
     return 1 if missing else 0
 
