@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import hashlib
 import json
 import os
 import re
@@ -100,7 +101,33 @@ class Build:
         if revision not in self.signoff:
             pattern = self.product if revision == "base" else f"{self.product}-{revision}"
             raise Missing(os.path.join(self.signoff_root, pattern))
-        return self.signoff[revision]
+        folder = self.signoff[revision]
+        self.once(("layout", revision), lambda: self.same_layout(folder))
+        return folder
+
+    def same_layout(self, folder):
+        # The build cache is shared, and a layout can be built again after its
+        # sign-off. Sign-off outputs count only where every DEF that the
+        # sign-off read is the one in this build folder now.
+        path = os.path.join(folder, "report.json")
+        try:
+            with open(path) as handle:
+                inputs = json.load(handle).get("inputs", {})
+        except (OSError, ValueError) as error:
+            raise Missing(f"{path} ({error.__class__.__name__})") from None
+        layouts = {name: digest for name, digest in inputs.items() if name.endswith(".def")}
+        if not layouts:
+            raise Missing(f"{path} (no DEF among its inputs)")
+        for name, digest in layouts.items():
+            parts = name.split("/")
+            local = next((os.path.join(self.folder, *parts[start:]) for start in range(len(parts))
+                          if os.path.isfile(os.path.join(self.folder, *parts[start:]))), None)
+            if local is None:
+                raise Missing(f"{path} (its input {name} is not in this build)")
+            with open(local, "rb") as handle:
+                if hashlib.sha256(handle.read()).hexdigest() != digest:
+                    raise Missing(f"{path} (signed off another {name} than the build's {self.relative(local)})")
+        return True
 
     def report(self, revision="base"):
         if revision not in self.reports:
