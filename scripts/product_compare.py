@@ -658,7 +658,7 @@ def routed_skew(build):
 # SIZING AND BUFFERING
 # Cells and area that repair and the tree add in each layout stage, from the
 # stage logs. Every repair table must end in its final row, whose totals
-# count; a repair with nothing to do prints no table.
+# count. A repair with nothing to do prints no table.
 TABLES = {
     "design": (r"^Iteration \|\s+Area\s+\| Resized \| Buffers \| Nets repaired", 6),
     "setup": (r"^\s+Iter\s+\| Removed \| Resized \| Inserted \| Cloned", 11),
