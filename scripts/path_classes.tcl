@@ -163,8 +163,8 @@ if {![regexp -line {^\s+-?[\d.]+\s+(-?[\d.]+) [v^] \S+/A_CLK } $text -> clock_pi
     ![regexp -line {^\s+(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)$} $text -> slack]} {
   give_up "read path report lacks a line of the read:\n$text"
 }
-# The timer prints no reconvergence line where the launch and capture clock
-# paths share nothing; the sum below then holds with a credit of zero.
+# A report without a reconvergence line counts a credit of zero, which the
+# sum below then has to bear out.
 set credit 0.0
 regexp -line {^\s+(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism$} $text -> credit
 set stages [dict create \
