@@ -23,8 +23,10 @@ if {[llength $eco_low_units]} {
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router prints its overflow on its own only when some is left, so it
+# runs verbose, and its log always gives the figure.
 global_route -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $reports/congestion.rpt
+  -congestion_report_file $reports/congestion.rpt -verbose
 write_guides $reports/route.guide
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -36,7 +38,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 global_connect
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -verbose
 repair_antennas -ratio_margin $antenna_margin
 
 # DETAILED ROUTE
