@@ -48,7 +48,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_TOP := $(TOP)
 export SDC_FUNC := $(abspath constraints/func.sdc)
 
-FLOW_COMMON := flow/open_design.tcl flow/settings.tcl $(SDC_FUNC) tools/estimate.tcl $(FLOW_SETTINGS_EXTRA) \
+FLOW_COMMON := flow/open_design.tcl flow/settings.tcl flow/eco_region.tcl $(SDC_FUNC) tools/estimate.tcl $(FLOW_SETTINGS_EXTRA) \
   $(filter-out constraints/func.sdc,$(SDC_LAYOUT))
 PLACED := $(FLOW)/6_place_detail
 

@@ -29,7 +29,8 @@ proc region_text {} {
 }
 
 # Names of the signal nets among NETS whose pins all lie in the box; with
-# OWN, only those that reach a named cell of the units or a spare cell.
+# OWN, only those that reach a named cell of the units, a spare cell or a
+# port, since the closure change also rewires the read data behind hrdata.
 proc region_nets {nets own} {
   lassign $::region_box low_x low_y high_x high_y
   set found {}
@@ -49,6 +50,15 @@ proc region_nets {nets own} {
       if {[lindex [split $name .] 0] in $::eco_low_units || [string match sea_* $name] || [string match spare_* $name]} {
         set owned 1
       }
+      incr pins
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] placed x y
+      if {!$placed || $x < $low_x || $y < $low_y || $x > $high_x || $y > $high_y} {
+        set inside 0
+        break
+      }
+      set owned 1
       incr pins
     }
     if {$inside && $pins > 1 && (!$own || $owned)} { lappend found [$net getName] }
