@@ -45,10 +45,16 @@ set eco_whitespace 45.0
 # block, each hrdata and irq port gets its own spare multiplexer and buffer
 # at its pin, clusters near the bus outputs take the full set of gates, and
 # a change's fanout buffers go beside the loads they take over. The layout
-# also times hrdata 2.0 ns tighter (constraints/dms_eye_135_layout.sdc),
+# also times hrdata 3.0 ns tighter (constraints/dms_eye_135_layout.sdc),
 # after which setup repair can leave a net over the fanout limit.
 set eco_fanout_at_loads 1
 set sea_rich_ports {hrdata* hreadyout hresp irq}
 set sea_port_spares {hrdata* irq}
 set sea_port_set {sg13g2_mux2_1 sg13g2_buf_2}
 set repair_design_again 1
+
+# SPARE-CELL SEA
+# Registers move a few um after the clusters are placed: one ended 100.5 um
+# from a cluster at a reach of 100 um, so the clusters aim at 92, as in the
+# compact block.
+set sea_reach_placed 92.0
