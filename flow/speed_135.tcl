@@ -58,3 +58,11 @@ set repair_design_again 1
 # from a cluster at a reach of 100 um, so the clusters aim at 92, as in the
 # compact block.
 set sea_reach_placed 92.0
+
+# ECO ROOM
+# With the larger boxes, the threshold site's registers ended more than
+# 150 um from their box: placement pulls the site's spares along the clock
+# leaf that the threshold register shares. The sites' spares are held in
+# lines beside their registers, as in the compact block.
+set eco_spares_held 1
+set eco_spares_row_width 120.0
