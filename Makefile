@@ -657,3 +657,33 @@ $(PATH_CLASSES): $(ROUTED).odb scripts/path_classes.tcl $(SDC_FUNC) signoff/$(PR
 	  ; status=$$?; grep -h "^path_classes" $(basename $@).log; exit $$status
 
 path-classes: $(PATH_CLASSES)
+
+# LATE-CHANGE PATHS
+# The path classes of each changed revision, with two more: the worst path
+# through the change to a clk_core register, and the worst to an output port.
+# The glint and bias changes are named by their added cells, the closure by
+# the nets it rewires. Each revision's layout is extracted as the finish
+# stage extracts the base, and timed at the slow corner with the sign-off's
+# constraints.
+# $(call late_paths,FLOW_DIR,STEM,THROUGH)
+define late_paths
+$(1)/$(2).slow.spef: $(1)/$(2).odb flow/extract.tcl flow/spef_scale.py
+	@EXTRACT_DEF=$$(abspath $(1)/$(2).def) EXTRACT_SPEF=$$(abspath $(1)/$(2).spef) \
+	  $$(call run_view,flow/extract.tcl,$(1)/$(2).extract.log) || { tail -5 $(1)/$(2).extract.log; exit 1; }
+	@python3 flow/spef_scale.py $(1)/$(2).spef $$@ 1.12
+$(1)/reports/path_classes.rpt: private PNR_THREADS := 4
+$(1)/reports/path_classes.rpt: $(1)/$(2).slow.spef scripts/path_classes.tcl $$(SDC_FUNC) signoff/$$(PRODUCT).limits.toml
+	@mkdir -p $$(dir $$@)
+	@PATHS_DEF=$$(abspath $(1)/$(2).def) PATHS_SPEF=$$(abspath $$<) PATHS_REPORT=$$(abspath $$@) PATHS_THROUGH='$(3)' \
+	  $$(call run_view,scripts/path_classes.tcl,$$(basename $$@).log) \
+	  ; status=$$$$?; grep -h "^path_classes" $$(basename $$@).log; exit $$$$status
+endef
+GLINT_THROUGH ?= cells:eco_glint_*
+BIAS_THROUGH ?= cells:eco_bias_*
+CLOSURE_THROUGH ?= nets:$(abspath $(CLOSURE_FLOW))/eco_closure_nets.txt
+$(eval $(call late_paths,$(GLINT_FLOW),eco_glint,$$(GLINT_THROUGH)))
+$(eval $(call late_paths,$(BIAS_FLOW),eco_bias,$$(BIAS_THROUGH)))
+$(eval $(call late_paths,$(CLOSURE_FLOW),eco_closure,$$(CLOSURE_THROUGH)))
+
+.PHONY: late-paths
+late-paths: $(GLINT_FLOW)/reports/path_classes.rpt $(BIAS_FLOW)/reports/path_classes.rpt $(CLOSURE_FLOW)/reports/path_classes.rpt

@@ -137,8 +137,47 @@ dict set classes crossings [worse \
   [worst -from $all(clk_core,clock) -to $all(hclk,data)] \
   [worst -from $all(hclk,clock) -to $all(clk_core,data)]]
 
+# LATE CHANGE
+# On a changed revision, PATHS_THROUGH names the change: cells:PATTERN for
+# the cells it added, or nets:FILE for the nets it rewired, one a line. The
+# worst path through them to a clk_core register and the worst to an output
+# port are two more classes; a change with no path of one of them says so,
+# but one with neither fails.
+set optional {}
+if {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""} {
+  if {[regexp {^cells:(\S+)$} $::env(PATHS_THROUGH) -> pattern]} {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} { give_up "no cells match $pattern" }
+    set through [get_pins -of_objects $cells]
+  } elseif {[regexp {^nets:(\S+)$} $::env(PATHS_THROUGH) -> file]} {
+    if {[catch {open $file} handle]} { give_up "no readable $file" }
+    set names [lsearch -all -inline -not [split [string trim [read $handle]] \n] {}]
+    close $handle
+    set through {}
+    foreach name $names {
+      set net [get_nets -quiet [string map {\\ {}} $name]]
+      if {![llength $net]} { give_up "net $name of $file was not found" }
+      lappend through $net
+    }
+    if {![llength $through]} { give_up "$file names no nets" }
+  } else {
+    give_up "PATHS_THROUGH is neither cells:PATTERN nor nets:FILE: $::env(PATHS_THROUGH)"
+  }
+  dict set classes change_core [worst -through $through -to $all(clk_core,data)]
+  dict set classes change_bus [worst -through $through -to [all_outputs]]
+  if {![dict size [dict get $classes change_core]] && ![dict size [dict get $classes change_bus]]} {
+    give_up "no setup path through the change"
+  }
+  set optional {change_core change_bus}
+}
+
 set rows {}
 dict for {class path} $classes {
+  if {![dict size $path] && $class in $optional} {
+    lappend rows [join [list path_class $class none] \t]
+    puts [format "path_classes: %-10s none" $class]
+    continue
+  }
   if {![dict size $path]} { give_up "no setup path of class $class" }
   lassign [lmap key {slack start end launch capture} { dict get $path $key }] slack start finish launch capture
   lappend rows [join [list path_class $class [format %.4f $slack] $start $finish $launch $capture] \t]
@@ -187,6 +226,7 @@ dict for {stage value} $stages {
 set out [open $::env(PATHS_REPORT) w]
 puts $out [join $rows \n]
 dict for {class path} $classes {
+  if {![dict size $path]} { puts $out "\n# $class\nno path"; continue }
   puts $out "\n# $class\n[string trimright [dict get $path report]]"
 }
 puts $out "\npath_classes: [dict size $classes] classes at the slow corner"
