@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second reading of the plan added six more cases (S1 to S6), and the eyes-closed interrupt of the closure revision six more (C1 to C6).
 The compact derivative's outline was reviewed in the same way, and its cases are K1 to K9.
+The 135 MHz speed grade's cases are G1 to G8, and the findings on the comparison, the overflow figure and the cell names of release 1.4 are V1 to V3.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 
 .. list-table::
@@ -165,6 +166,61 @@ Each row gives the failing case, its severity, the fix now in the specification,
      - minor
      - The middle column keeps 661 um of rows between the halos, with its 1,752 Metal2 and Metal4 tracks free of macros from the south edge to the north edge. The router's use of every cut, the west channel's included, is checked after global routing. Counted from the die's edge, whose margin the router also uses, the west channel stays below street C's 0.70 in run r22.
      - make channel-use in run r22; the global route's overflow in make route and the router's DRC count in run r22 (no overflow and 0 markers)
+   * - G1
+     - At 7.407 ns the macro's 6.78 ns from A_CLK to A_DOUT (slow corner, late derate), 0.33 ns of register setup and 0.26 ns of uncertainty leave 0.04 ns with ideal clocks. At 115 MHz the read registers stood up to 160 um from their pins behind a buffer and two inverters (0.27 ns), and the SRAM pins were only 0.13 ns early, so the read missed by 0.32 ns when the 115 MHz layout was timed at 7.407 ns.
+     - serious
+     - Read registers under their own pins (the two rows take alternate pins), A_DOUT nets left out of repair, SRAM clock pins planned 0.40 ns before the register mean (doc/plan.rst, Speed grade at 135 MHz).
+     - make path-classes (read path stage by stage) and the sign-off's slack check in run r24: worst read +0.237 ns, A_DOUT to register 0.001 ns
+   * - G2
+     - An SRAM clock 0.40 ns early plus a gated register spread of 0.3 ns is 0.7 ns, over the 0.6 ns skew limit over every sink (the case of R6), and the early clock takes 0.40 ns from the setup of every SRAM input.
+     - serious
+     - The registers' spread is held to 0.25 ns and the SRAM pins to 0.50 ns early by the clock report, besides the 0.6 ns over every sink. The SRAM inputs' setup has about 5 ns to spare. Hold at the SRAM inputs needs 0.40 ns less delay.
+     - make clock-report in run r24: skew 0.481 ns over every sink, 0.111 ns over the registers, SRAM pins 0.310 to 0.429 ns early against 0.400 planned; SRAM input path +4.88 ns (make path-classes); 1,199 delay cells and 385 hold buffers at the SRAM inputs against 1,672 and 37 at 115 MHz (scripts/hold_cells.py)
+   * - G3
+     - Timed at 7.407 ns, the 115 MHz layout has fourteen endpoint groups under 1.29 ns of slack at 115 MHz: the ten SRAM read groups, the integral builder's ``low_four`` (-0.174 ns) and ``high_four`` (-0.011 ns) from ``plane_sel``, its ``int1_wdata`` from ``carry`` (-0.075 ns), and ``res_valid`` through the synchronised reset (-0.124 ns).
+     - serious
+     - The reads as in G1. The others by synthesis at 7.407 ns and repair after the tree to 0.25 ns of setup, without a change of the RTL.
+     - make path-classes and the sign-off's slack check in run r24: worst register-to-register path +0.462 ns (a lane's ``pass0``), the builder's groups +0.5 ns or more, worst port path +0.480 ns (``res_valid``)
+   * - G4
+     - The stage-exit decision (leaf add, threshold compare, lane mask and next-feature select) must close in one cycle at 7.407 ns. At 115 MHz its lane registers (``pass0``, ``pass1``) had 1.40 ns.
+     - minor
+     - Synthesis at 7.407 ns and repair to 0.25 ns; no pipeline change.
+     - make path-classes in run r24: the lanes' ``pass0`` at +0.462 ns is the worst register-to-register path
+   * - G5
+     - The late changes lengthen three paths: glint's gradient suppression in the gradient unit, the bias add ahead of the eye-stage compare, and the closure's read-back multiplexer and buffer ahead of hrdata against the unchanged 5.0 ns output budget.
+     - serious
+     - Each change is timed at 7.407 ns by its own sign-off. The base keeps the repair margin of 0.25 ns on clk_core. hrdata is on hclk, whose period and budget do not change, but the three changes lengthen its read-back path, so the layout times hrdata 3.0 ns tighter than its budget (constraints/dms_eye_135_layout.sdc), and each hrdata and irq port has a spare multiplexer and buffer at its pin (doc/plan.rst, Late changes).
+     - the glint, bias and closure sign-offs of run r24, and ``make late-paths`` (the worst path through each change): glint's gradient suppression +2.489 ns, the bias add ahead of the compare +1.890 ns, the closure's read-back to hrdata[0] +0.047 ns (aim +0.05 ns, missed by 0.003 ns; runs/r23_speed_grade.rst, Closure setup aim)
+   * - G6
+     - The ports keep their budgets in ns, so the logic inside the block has 1.29 ns less on every port path of clk_core.
+     - minor
+     - Repair to 0.25 ns; the port registers' clock pins within the sign-off's 2% of the period of the mean.
+     - make path-classes in run r24 (worst port path +0.480 ns, ``res_valid``) and the sign-off's clocks check
+   * - G7
+     - Power grows with the clock, and the 24 mW goal stays; the aim is no more than 5.42 x 135 / 115 = 6.36 mW, 6.4 mW.
+     - minor
+     - The read registers without buffers, fewer delay cells at the SRAM inputs, the same clock gates.
+     - sign-off power at the typical corner with the workload at 7.407 ns, run r24: 6.380 mW, 3.66 mW of it in the clock network
+   * - G8
+     - The closure change reroutes whole nets on Metal2 to Metal4 and must leave Metal5 as it is; on the first layout at 7.407 ns three of its nets had runs on Metal5 and two glint pins were walled in.
+     - serious
+     - The late-change region keeps its nets below Metal5 in the base and both functional changes, and added cells keep a free site either side.
+     - the closure stage and its sign-off's frozen check in run r24 (0 changed nets with Metal5 wire; Metal5 and TopMetal1 kept)
+   * - V1
+     - The comparison of run r22 names two files in a temporary folder outside the project as the sources of its worst-channel figures, so nobody can read them again.
+     - minor
+     - ``scripts/product_compare.py`` takes every figure from a file that the build writes or a make target (the channel figures from ``make channel-use``, the path classes from ``make path-classes``), names that file in its source column, and counts a missing or unparsed one as missing, which fails the script.
+     - the comparison of run r24; seen to fail on a build folder without channel_use.rpt and on one with a garbled last line
+   * - V2
+     - "global-route overflow 0 (no congestion report)": the zero came from a report that the router writes only when it is congested.
+     - minor
+     - The router runs verbose, so the route stage's log always holds its final congestion report (GRT-0096), and the comparison takes the overflow from that or from the router's own overflow lines (GRT-9010). A missing or unparsed figure fails.
+     - the comparison of run r24; seen to fail on a route log without the figure and on one with an unknown overflow line
+   * - V3
+     - The full-size and compact GDS and views both carry the cell name dms_eye, so an integrator cannot keep them apart in one library.
+     - minor
+     - The sign-off, equivalence and LVS judge each layout as built, with the top dms_eye, and the sign-off command takes no other top name. A derivative's hand-off views are written under its product's name (dms_eye_compact, dms_eye_135) in the GDS top cell, the LEF macro, the Liberty library and cell, the netlist module, the SPEF design, the SDC and the file names, and each is held to the view it came from but for the name (integration notes, Products and cell names). The released GDS do not change.
+     - ``make handoff`` in run r24 (``scripts/handoff_names.py``, 13 views of each revision); seen to fail on eight tampered copies
 
 Not changed
 -----------

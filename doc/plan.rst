@@ -870,6 +870,169 @@ Results
      - 144 / 0 and 146 / 0
      - 144 / 0 and 146 / 0
 
+Speed grade at 135 MHz
+----------------------
+
+The next SoC runs its ISP and clock spine at 135 MHz, so ``dms_eye_135`` is the full-size block with clk_core at 7.407 ns in functional mode.
+The RTL (a686ecf), the glint, bias and closure patches, the outline, the floor plan, the pins, the power grid, the scan chains, the ECO sites and the spare-cell sea are those of the full size.
+Every other figure of the specification holds as it is: 0.26 ns of setup and 0.05 ns of hold uncertainty, hclk at 10 ns, scan shift at 40 ns, the OCV derates, hold at the fast corner, the port budgets in ns against the mean clock arrival, insertion delay and skew, IR drop, layers and the ECO rules.
+The bounds that the constraints set to one core period follow the period: the reset input, the scan ports and the crossing into clk_core.
+
+The period comes from the product.
+``make PRODUCT=dms_eye_135`` reads the functional clk_core period of signoff/dms_eye_135.limits.toml and passes it to every stage as CORE_PERIOD, and constraints/func.sdc takes it from there; a run without it stops at the constraints.
+Each sign-off configuration names the same value in its functional mode, and the workload bench runs at it (``+period_ns=7.407``), so the power is measured at 135 MHz.
+Synthesis runs at the product's period too.
+The product's own settings are in flow/speed_135.tcl, read after flow/settings.tcl. They touch only the read path, the clock tree's SRAM branches, repair and the late-change region, and the full-size and compact products do not use them.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+From the macro's slow-corner Liberty, A_CLK to A_DOUT takes 6.42 to 6.46 ns at the clock slews and the few fF of load that a register under the pin gives, and 6.78 ns with the 1.05 late derate.
+The read register (sg13g2_sdfrbpq_1) needs about 0.33 ns of setup.
+With ideal clocks the budget is then 7.407 - 0.26 - 6.78 - 0.33 = 0.04 ns for the wire and the clocks.
+At 115 MHz the read registers packed two rows in pin order, so a register stood up to 160 um from its pin, and repair put a buffer and two inverters on A_DOUT (0.27 ns).
+Three changes design the path:
+
+- The two rows under each pin edge take alternate pins. The pins are 11.24 um apart and a register is 16.8 um wide, so every register then stands under its own pin, and the wire adds well under 1 ps.
+- A_DOUT nets are left out of repair, so A_DOUT drives its register directly. The macro's Liberty gives A_DOUT a max_capacitance below any load, and the sign-off holds these pins to their tables' range instead (``[[timing.macro_pin]]``).
+- The SRAM taps reach the clock pins 0.40 ns ahead of the register mean, against 0.13 ns at 115 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of the worst read, slow corner
+     - budget
+     - 135 MHz, routed (r24)
+     - 115 MHz, routed (r20)
+   * - launch clock at the SRAM clock pin, late derate
+     - 0.40 ns before the register mean
+     - 2.280 ns
+     - 2.506 ns
+   * - A_CLK to A_DOUT, late derate
+     - 6.78 ns
+     - 6.773 ns
+     - 6.770 ns
+   * - A_DOUT to the register
+     - none
+     - 0.001 ns
+     - 0.265 ns
+   * - capture clock at the register, early derate
+     -
+     - 2.362 ns
+     - 2.291 ns
+   * - setup time
+     - 0.33 ns
+     - 0.327 ns
+     - 0.324 ns
+   * - uncertainty, and the reconvergence credit
+     - 0.26 ns
+     - 0.260 ns, 0.109 ns
+     - 0.260 ns, 0.108 ns
+   * - slack
+     - >= +0.10 ns (aim)
+     - +0.237 ns
+     - +0.968 ns at 8.695 ns
+
+Useful skew on the SRAM branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-tree stage builds the SRAM branches early by design: each SRAM tap aims 0.40 ns before the mean arrival of the registers when the branches are balanced with pads, and no buffer goes in front of an SRAM clock pin unless it is more than 0.40 ns early.
+What the offset costs and gains:
+
+- Reads gain the full offset, less the OCV of the two unshared clock paths, about 0.11 ns.
+- The SRAM inputs lose it in setup. Their worst path, a memory enable, keeps +4.88 ns.
+- Hold at the SRAM inputs (0.85 to 1.05 ns at the slow corner) needs 0.40 ns less delay. The SRAM inputs take 1,199 delay cells and 385 hold buffers (1,584 cells), against 1,672 and 37 (1,709) at 115 MHz (r20), so the gain is 125 cells. At the tree stage the first layout at 7.407 ns took 983 delay cells in all, and the released one 1,268. The 1,821 delay and hold cells in all stay under the aim of 2,000; 237 of them lie between registers, against 215.
+- It uses 0.40 of the 0.6 ns skew over every clk_core sink and leaves 0.2 ns for the registers above the mean. The clock report therefore holds the SRAM pins to at most 0.50 ns early and the registers alone to at most 0.25 ns of skew.
+- It shortens the insertion delay of the SRAM pins, not of the registers, so the latest sink and the insertion delay stay those of the registers.
+
+On the routed layout the SRAM pins come 0.310 to 0.429 ns before the register mean, the registers alone spread over 0.111 ns, every sink over 0.481 ns, and the insertion delay is 2.600 ns (``make clock-report``).
+Review row R6 limited the early tap to 0.15 ns at 115 MHz, where the read kept about 1 ns without it and the register spread was taken as 0.3 ns. At 135 MHz the read needs the offset, and the clock report holds the spread that R6 feared (review row G2).
+
+Logic, ports and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the 115 MHz layout timed at 7.407 ns, fourteen endpoint groups had slack under 1.29 ns at 115 MHz: the ten SRAM read groups, three register groups of the integral builder (``low_four`` and ``high_four`` from ``plane_sel``, ``int1_wdata`` from ``carry``) and ``res_valid``, which the synchronised core reset gates.
+Synthesis at 7.407 ns and repair after the tree to 0.25 ns of setup close the others without a change of the RTL (review row G3).
+At 135 MHz the worst register-to-register path is the stage-exit decision into a lane's ``pass0`` register (+0.462 ns), the worst port path the reset's gating of ``res_valid`` (+0.480 ns), and the worst crossing +2.712 ns.
+Repair keeps 0.25 ns where it can, not the 0.95 ns of 115 MHz, because the SRAM reads, which no repair shortens, have only about 0.28 ns.
+The ports keep their budgets in ns, which leave 1.29 ns less inside the block.
+
+Late changes
+~~~~~~~~~~~~
+
+The changes are the same scripts as at full size, and the ECO rules do not change.
+Four things differ, each set in flow/speed_135.tcl after a first layout at 7.407 ns showed its cause (run r23):
+
+- The closure revision is wiring alone, and its frozen layers include Metal5, but it reroutes about 200 whole nets of the register file and the result logic on Metal2 to Metal4. Three of them had short runs on Metal5 at first. So the nets whose pins all lie within 100 um of the cells of ``ahb_regs``, ``result_port`` and ``cdc_record`` (the sea's rich units), and which reach a named register of those units, a spare cell or a port, stay on Metal2 to Metal4 in the base (about 1,500 nets, flow/eco_region.tcl), and the glint and bias changes keep their own nets in that box below Metal5 too. Keeping every net of the box below Metal5 (4,742 nets) left the closure's global route congested there.
+- Two output pins of the glint change's cells stood walled in by their abutting neighbours, so every cell that a change adds keeps a free site on either side (``eco_cell_padding``). The boxes are then 45 um square, as in the compact block, and the sites' spares are held in lines beside their registers (``eco_spares_held``), because with 30 um boxes the bias change's carry chain was legalised 750 um away, and with the larger boxes the threshold site's registers ended more than 150 um from theirs.
+- The hrdata read path runs through the register file's read multiplexer, the glint and bias OR gates, the port buffer and the closure's spare multiplexer and buffer, and the three changes took 2.6 ns of it. Each hrdata and irq port has its own spare multiplexer and buffer at its pin, clusters near the bus outputs take the full set of gates, a change's fanout buffers go beside their loads, and the layout stages time hrdata 3.0 ns tighter than its 5.0 ns budget (constraints/dms_eye_135_layout.sdc, which reads constraints/func.sdc and tightens only that delay). The sign-off, the changes' own timing and the hand-off views use constraints/func.sdc.
+- The sea's clusters aim at 92 um, as in the compact block, so that every register stays within 100 um of one after placement moves it.
+
+Results
+~~~~~~~
+
+Figures of the 135 MHz grade are those of run r23j, a ``make signoff PRODUCT=dms_eye_135 SIGNOFF_FLAGS=--record`` of the layout that release 1.5 builds; the late-change paths are from ``make late-paths PRODUCT=dms_eye_135`` on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - aim
+     - 135 MHz, run r23j
+     - full size at 115 MHz, run r20
+   * - setup, slow corner
+     - >= +0.10 ns base, glint and bias; >= +0.05 ns closure
+     - +0.237 ns base, glint and bias (an SRAM read); closure +0.047 ns (hrdata[0] read-back, aim missed by 0.003 ns)
+     - +0.968 ns; closure +0.093 ns
+   * - hold, slow / fast; finish-stage hold ECO
+     - >= 0; none
+     - +0.213 / +0.067 ns; none (finish: hold 0.067 ns)
+     - +0.283 / +0.049 ns; none
+   * - delay and hold cells
+     - under 2,000
+     - 1,821: 1,199 delay cells and 385 hold buffers at the SRAM inputs, 72 and 165 between registers
+     - 1,887
+   * - clk_core insertion / skew over every sink, routed
+     - <= 3.0 / <= 0.6 ns
+     - 2.600 / 0.481 ns (tree stage 2.526 / 0.470 ns)
+     - 2.530 / 0.178 ns
+   * - skew over the registers alone, routed
+     - <= 0.25 ns
+     - 0.111 ns
+     - 0.160 ns (release 1.2)
+   * - SRAM clock pins against the register mean, routed
+     - planned -0.400 ns, at most 0.50 ns early
+     - -0.310 to -0.429 ns (tree stage -0.305 to -0.425 ns)
+     - -0.120 ns at most
+   * - power, workload run at 7.407 ns, typical corner
+     - <= 6.4 mW
+     - 6.380 mW base, 6.386 glint, 6.389 bias, 6.394 closure; 3.66 mW of the base in the clock network
+     - 5.419 mW; 3.13 mW
+   * - late-change paths, slow corner
+     -
+     - glint's gradient suppression +2.489 ns (``glint_threshold_q`` to ``sobel_glint``); the bias add ahead of the compare +1.890 ns (into ``stage_threshold_q``); read-back to hrdata +1.401 ns glint, +0.902 ns bias, +0.047 ns closure
+     - closure read-back +0.093 ns
+   * - spare-cell sea: farthest register / clusters / share
+     - <= 100 um
+     - 96.4 um / 224 / 3.26%
+     - 99.2 um / 154 / 2.27%
+   * - spare flops left after both changes, each site
+     - >= 16
+     - 16, 16, 16, 32, 29
+     - 16, 16, 16, 32, 29
+   * - glint and bias: cells added / moved
+     - <= 300 / 0
+     - 143 / 0 and 145 / 0 (35 and 32 spare flops reused)
+     - 144 / 0 and 146 / 0
+   * - closure: cells added, removed, moved; frozen layers; nets rerouted
+     - 0; base layers, Metal5 and TopMetal1 kept; only changed nets
+     - 0, 0, 0; kept; 204 rerouted, all among the 205 that change
+     - 0, 0, 0; kept; 203 of 204
+   * - utilization, routed
+     -
+     - 48.0%
+     - 48.0%
+
 Verification
 ------------
 

@@ -238,3 +238,13 @@ Hold before the clock tree is with ideal clocks and is closed by the delay cells
      - 0
      - 36,823
      - r22_release.rst
+   * - r23
+     - 1049510 to 200abc4
+     - 135 MHz speed grade (make PRODUCT=dms_eye_135): ten runs, the last (r23j, 200abc4) with --record; SIGNOFF PASS for base, glint, bias and closure in r23j, own scripts passed
+     - +0.237 base, glint and bias on clk_core; +0.047 closure on hclk (sign-off, r23j)
+     - 0
+     - +0.067 (fast, sign-off, r23j)
+     - 0
+     - 0
+     - 36,920
+     - r23_speed_grade.rst

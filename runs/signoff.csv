@@ -71,6 +71,78 @@ dms_eye-glint,setup_slack_ns,0.968454
 dms_eye-glint,synth_cells,36921
 dms_eye-glint,timed_endpoints,49446
 dms_eye-glint,wire_length_um,3.15196e+06
+dms_eye_135,bench_analysis_cycles,2.02222e+06
+dms_eye_135,bench_feature_cycles,16
+dms_eye_135,bench_fit_cycles,6166
+dms_eye_135,bench_tail_cycles,2894
+dms_eye_135,bench_turn_cycles,6204
+dms_eye_135,cell_area_um2,936965
+dms_eye_135,core_area_um2,5.07901e+06
+dms_eye_135,die_area_um2,5.1881e+06
+dms_eye_135,excepted_endpoints,18418
+dms_eye_135,exceptions,17
+dms_eye_135,hold_slack_ns,0.066882
+dms_eye_135,max_delays_ns,57.407
+dms_eye_135,period_ns,7.407
+dms_eye_135,power_mw,6.37969
+dms_eye_135,setup_slack_ns,0.237375
+dms_eye_135,synth_cells,36920
+dms_eye_135,timed_endpoints,49847
+dms_eye_135,wire_length_um,3.03225e+06
+dms_eye_135-bias,bench_analysis_cycles,2.02222e+06
+dms_eye_135-bias,bench_feature_cycles,16
+dms_eye_135-bias,bench_fit_cycles,6166
+dms_eye_135-bias,bench_tail_cycles,2894
+dms_eye_135-bias,bench_turn_cycles,6204
+dms_eye_135-bias,cell_area_um2,940538
+dms_eye_135-bias,core_area_um2,5.07901e+06
+dms_eye_135-bias,die_area_um2,5.1881e+06
+dms_eye_135-bias,excepted_endpoints,18482
+dms_eye_135-bias,exceptions,17
+dms_eye_135-bias,hold_slack_ns,0.066933
+dms_eye_135-bias,max_delays_ns,57.407
+dms_eye_135-bias,period_ns,7.407
+dms_eye_135-bias,power_mw,6.38883
+dms_eye_135-bias,setup_slack_ns,0.237375
+dms_eye_135-bias,synth_cells,37096
+dms_eye_135-bias,timed_endpoints,49815
+dms_eye_135-bias,wire_length_um,3.09907e+06
+dms_eye_135-closure,bench_analysis_cycles,2.02222e+06
+dms_eye_135-closure,bench_feature_cycles,16
+dms_eye_135-closure,bench_fit_cycles,6166
+dms_eye_135-closure,bench_tail_cycles,2894
+dms_eye_135-closure,bench_turn_cycles,6204
+dms_eye_135-closure,cell_area_um2,940538
+dms_eye_135-closure,core_area_um2,5.07901e+06
+dms_eye_135-closure,die_area_um2,5.1881e+06
+dms_eye_135-closure,excepted_endpoints,18486
+dms_eye_135-closure,exceptions,17
+dms_eye_135-closure,hold_slack_ns,0.066933
+dms_eye_135-closure,max_delays_ns,57.407
+dms_eye_135-closure,period_ns,7.407
+dms_eye_135-closure,power_mw,6.39351
+dms_eye_135-closure,setup_slack_ns,0.047263
+dms_eye_135-closure,synth_cells,37398
+dms_eye_135-closure,timed_endpoints,49815
+dms_eye_135-closure,wire_length_um,3.11645e+06
+dms_eye_135-glint,bench_analysis_cycles,2.02222e+06
+dms_eye_135-glint,bench_feature_cycles,16
+dms_eye_135-glint,bench_fit_cycles,6166
+dms_eye_135-glint,bench_tail_cycles,2894
+dms_eye_135-glint,bench_turn_cycles,6204
+dms_eye_135-glint,cell_area_um2,938698
+dms_eye_135-glint,core_area_um2,5.07901e+06
+dms_eye_135-glint,die_area_um2,5.1881e+06
+dms_eye_135-glint,excepted_endpoints,18450
+dms_eye_135-glint,exceptions,17
+dms_eye_135-glint,hold_slack_ns,0.066933
+dms_eye_135-glint,max_delays_ns,57.407
+dms_eye_135-glint,period_ns,7.407
+dms_eye_135-glint,power_mw,6.38607
+dms_eye_135-glint,setup_slack_ns,0.237375
+dms_eye_135-glint,synth_cells,36963
+dms_eye_135-glint,timed_endpoints,49831
+dms_eye_135-glint,wire_length_um,3.07629e+06
 dms_eye_compact,bench_analysis_cycles,2.02222e+06
 dms_eye_compact,bench_feature_cycles,16
 dms_eye_compact,bench_fit_cycles,6166
