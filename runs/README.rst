@@ -248,3 +248,13 @@ Hold before the clock tree is with ideal clocks and is closed by the delay cells
      - 0
      - 36,920
      - r23_speed_grade.rst
+   * - r24
+     - aa141c3
+     - release 1.5: make signoff PRODUCT=dms_eye_135 --release from a fresh clone, SIGNOFF PASS for the four 135 MHz revisions, own scripts passed; full-size and compact GDS equal to r20's and r22's, the full size signed off again in the same clone; extra DRC rules clean on the four 135 MHz GDS
+     - +0.237 base, glint and bias on clk_core; +0.047 closure on hclk (sign-off)
+     - 0
+     - +0.067 (fast, sign-off)
+     - 2 tracks on 2 gcell edges, with free tracks
+     - 0
+     - 36,920
+     - r24_release.rst

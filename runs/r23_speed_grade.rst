@@ -59,7 +59,7 @@ The fix of each class at its cause:
 - Read: the two rows under each pin edge take alternate pins, so each register stands under its own pin (``read_register_order alternate``); A_DOUT nets are left out of repair (``read_nets_unbuffered``); the tree stage builds the SRAM branches 0.40 ns early by design (``sram_clock_early_target``), with the clock report holding them to at most 0.50 ns early and the registers to 0.25 ns of skew.
 - Logic, ports: synthesis at 7.407 ns, and repair after the tree to 0.25 ns of setup (``setup_margin_clocked``), without an RTL change.
 
-Placed with ideal clocks, the worst slack was +0.057 ns (0.8% of the period), and the global route had one gcell edge over its adjusted capacity by one track with free tracks beside it (GRT-9010), so detailed routing went ahead. After the tree the worst slack was +0.296 ns with 983 delay cells, and after routing +0.282 ns, with 0 router markers.
+Placed with ideal clocks, the worst slack was +0.057 ns (0.8% of the period), and the global route left only gcell edges over their adjusted capacity with free tracks beside them (GRT-9010), so detailed routing went ahead. After the tree the worst slack was +0.296 ns with 983 delay cells, and after routing +0.282 ns, with 0 router markers.
 
 Late changes at 135 MHz (r23b to r23i)
 --------------------------------------
