@@ -54,7 +54,7 @@ PLACED := $(FLOW)/6_place_detail
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place early check-floorplan check-sram-inputs equiv picture pictures ci-flow \
-        cts clock-report clock-correlation eco-room route finish scan-shift reset-xcheck reset-xcheck-gates utilization \
+        cts clock-report clock-correlation eco-room route finish scan-shift reset-xcheck ingest-rules reset-xcheck-gates utilization \
         sea-reach channel-budget channel-use power-sources handoff signoff drc-extra FORCE
 
 all: place
@@ -245,6 +245,11 @@ scan-shift: $(ROUTED).odb
 reset-xcheck:
 	@$(sim_rtl) python3 scripts/reset_xcheck.py $(CHECKS)/reset_xcheck_rtl $(RTL_FILES)
 
+# The directed bench of core_ctrl's ingest rules: which starts, ends and errors
+# of the two streams belong to the analysed pair (scripts/ingest_rules_tb.sv).
+ingest-rules:
+	@$(sim_rtl) python3 scripts/ingest_rules.py $(CHECKS)/ingest_rules rtl/core_ctrl.v rtl/clock_gate.v rtl/sync_bit.v
+
 reset-xcheck-gates: $(SYN)/synth.v $(ROUTED).odb
 	@echo "== reset check of the synthesized netlist"
 	@$(sim_gates) python3 scripts/reset_xcheck.py $(CHECKS)/reset_xcheck_synth $(SYN)/synth.v
@@ -294,7 +299,7 @@ drc-extra: $(FLOW)/dms_eye.gds
 # runs even when an earlier one fails, and any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv; a release adds --release.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-gates clock-report utilization sea-reach channel-budget channel-use bench-lanes
+OWN_CHECKS := scan-shift reset-xcheck ingest-rules reset-xcheck-gates clock-report utilization sea-reach channel-budget channel-use bench-lanes
 
 signoff:
 	rm -rf $(SYN) $(FLOW) $(CHECKS) $(HANDOFF) $(BUILD)/eco_glint $(BUILD)/eco_bias $(BUILD)/eco_closure

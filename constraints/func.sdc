@@ -47,9 +47,9 @@ set_output_delay {*}$core_edge -max 4.8 [get_ports {res_data[*] res_valid}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {res_data[*] res_valid}]
 
 # CLK_CORE: RESET
-# rst_core_n is asserted asynchronously and released through the core's
-# reset synchroniser, so it has no input delay. Its paths are bounded to one
-# core period instead: into the synchroniser's clear pins, and through the
+# rst_core_n may change at any time, and the core's reset synchroniser takes
+# it at the D pin of its first stage, so it has no input delay. Its paths are
+# bounded to one core period instead: into that D pin, and through the
 # combinational gating of the stream tready and res_valid outputs.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

@@ -76,11 +76,15 @@ Within a frame, ``tlast`` must be set exactly on the last beat of each line, and
 A missing or early ``tlast``, a ``tuser`` inside a frame, or a beat after the frame's last line is a stream error.
 A ``tuser`` inside a frame also starts the next frame.
 A stream error counts in STREAM_ERRORS, and in an analyzed frame it ends the analysis with an error record (flag ``stream_error``).
+An analyzed frame lasts on its stream from its start beat to its last beat.
+An error on its start beat, a ``tuser`` that ends an earlier frame included, or inside it, ends the analysis.
+A beat after its last line ends the analysis if it is taken no later than the last beat of the pair's other frame, and is only counted after that.
+Starts, beats and errors of later frames on either stream never reach the analysis.
 
 Phases of an analysis
 ~~~~~~~~~~~~~~~~~~~~~
 
-#. Ingest, while the pair streams in. The plane goes to PLANE0-PLANE4 and the eye band, resampled from the frame, to EYE.
+#. Ingest, while the pair's two frames stream in. The plane goes to PLANE0-PLANE4 and the eye band, resampled from the frame, to EYE.
 #. Face pass. The integral builder and the cascade engine scan every 24x24 window of the plane with the face table.
 #. Eye pass, only if a face was found. The builder rebuilds the band from EYE and the engine scans the 24x16 windows of the eye band inside the face box with the eye table.
 #. Pupil fit, for each eye found, left eye first: gradients, openness and the pupil candidates.

@@ -16,7 +16,8 @@ module core_ctrl (
   input  wire         frame_sof,
   input  wire         frame_done,
   input  wire         frame_error,
-  output wire         capture,
+  output wire         plane_capture,
+  output wire         frame_capture,
   output wire [7:0]   last_box_x,
   output wire [6:0]   last_box_y,
 
@@ -217,7 +218,6 @@ module core_ctrl (
   wire analyze_ok    = ~frame_count_q[0] & enable_sync & (phase_q == P_IDLE) & ~table_busy_q;
 
   assign analysis_start = pair_start & analyze_ok;
-  assign capture        = (phase_q == P_INGEST);
 
   // The pairing registers share the gated clock of the record and the event
   // counters, further down.
@@ -250,42 +250,72 @@ module core_ctrl (
   end
 
   // INGEST TRACKING
-  // A done or an error counts for the analysis only once its stream has
-  // started the analysed frame.
-  reg  plane_started_q;
-  reg  frame_started_q;
-  reg  plane_done_q;
-  reg  frame_done_q;
+  // Each stream's part of the ingest follows the analysed pair's own frame on
+  // that stream alone. The frame is the stream's start at analysis_start or,
+  // for the partner, its start while the analysed pair is still open. An error
+  // on that start beat ends the analysis, and so does an error inside the
+  // frame, or a beat after its last line (an error without a start) before the
+  // other stream's frame has ended. plane_done and frame_done pulse with a
+  // frame's last beat; starts, errors and ends of later frames on a stream are
+  // not the analysis's. The ingest ends two cycles after both frames have
+  // ended, once their last words are written.
+  reg  plane_live_q;      // inside the plane's own frame
+  reg  frame_live_q;
+  reg  plane_ended_q;     // own frame ended, and no start on the stream since
+  reg  frame_ended_q;
+  reg  plane_over_q;      // own frame ended
+  reg  frame_over_q;
+  reg  start_fault_q;     // error on a start beat at analysis_start
+  reg  settle_q;          // both frames ended a cycle ago
   reg  analysed_open_q;
 
-  wire in_ingest     = (phase_q == P_INGEST);
-  wire plane_live    = plane_started_q | (in_ingest & plane_sof);
-  wire frame_live    = frame_started_q | (in_ingest & frame_sof);
-  wire ingest_error  = in_ingest & ((plane_error & plane_started_q) | (frame_error & frame_started_q) |
-                                    (analysed_open_q & pairing_error));
-  wire ingest_done   = in_ingest & (plane_done_q | (plane_done & plane_live)) &
-                                   (frame_done_q | (frame_done & frame_live));
+  wire in_ingest       = (phase_q == P_INGEST);
+  wire partner_own     = in_ingest & analysed_open_q & partner_sof;
+  wire plane_own_start = partner_own & ~pair_open_plane_q;
+  wire frame_own_start = partner_own & pair_open_plane_q;
+  wire plane_fault     = plane_error & (plane_own_start | plane_live_q |
+                                        (plane_ended_q & ~plane_sof & ~frame_over_q));
+  wire frame_fault     = frame_error & (frame_own_start | frame_live_q |
+                                        (frame_ended_q & ~frame_sof & ~plane_over_q));
+  wire ingest_error    = in_ingest & (start_fault_q | plane_fault | frame_fault |
+                                      (analysed_open_q & pairing_error));
+  wire ingest_done     = in_ingest & settle_q;
+
+  assign plane_capture = in_ingest & plane_live_q;
+  assign frame_capture = in_ingest & frame_live_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      plane_started_q <= 1'b0;
-      frame_started_q <= 1'b0;
-      plane_done_q    <= 1'b0;
-      frame_done_q    <= 1'b0;
+      plane_live_q    <= 1'b0;
+      frame_live_q    <= 1'b0;
+      plane_ended_q   <= 1'b0;
+      frame_ended_q   <= 1'b0;
+      plane_over_q    <= 1'b0;
+      frame_over_q    <= 1'b0;
+      start_fault_q   <= 1'b0;
+      settle_q        <= 1'b0;
       analysed_open_q <= 1'b0;
-    end else if (analysis_start) begin
-      plane_started_q <= plane_sof;
-      frame_started_q <= frame_sof;
-      plane_done_q    <= 1'b0;
-      frame_done_q    <= 1'b0;
-      analysed_open_q <= pair_single;
-    end else if (in_ingest) begin
-      plane_started_q <= plane_live;
-      frame_started_q <= frame_live;
-      plane_done_q    <= plane_done_q | (plane_done & plane_live);
-      frame_done_q    <= frame_done_q | (frame_done & frame_live);
-      if (partner_sof | window_end) begin
-        analysed_open_q <= 1'b0;
+    end else begin
+      start_fault_q <= analysis_start & ((plane_sof & plane_error) | (frame_sof & frame_error));
+      settle_q      <= in_ingest & plane_over_q & frame_over_q;
+      if (analysis_start) begin
+        plane_live_q    <= plane_sof & ~plane_error;
+        frame_live_q    <= frame_sof & ~frame_error;
+        plane_ended_q   <= 1'b0;
+        frame_ended_q   <= 1'b0;
+        plane_over_q    <= 1'b0;
+        frame_over_q    <= 1'b0;
+        analysed_open_q <= pair_single;
+      end else if (in_ingest) begin
+        plane_live_q  <= (plane_live_q | plane_own_start) & ~plane_error & ~plane_done;
+        frame_live_q  <= (frame_live_q | frame_own_start) & ~frame_error & ~frame_done;
+        plane_ended_q <= (plane_ended_q & ~plane_sof) | (plane_live_q & plane_done);
+        frame_ended_q <= (frame_ended_q & ~frame_sof) | (frame_live_q & frame_done);
+        plane_over_q  <= plane_over_q | (plane_live_q & plane_done);
+        frame_over_q  <= frame_over_q | (frame_live_q & frame_done);
+        if (partner_sof | window_end) begin
+          analysed_open_q <= 1'b0;
+        end
       end
     end
   end

@@ -99,7 +99,8 @@ module dms_eye #(
   wire        phase_grad;
   wire        phase_fit;
   wire        table_busy;
-  wire        capture;
+  wire        plane_capture;
+  wire        frame_capture;
   wire [7:0]  last_box_x;
   wire [6:0]  last_box_y;
   wire [7:0]  face_box_x;
@@ -269,7 +270,7 @@ module dms_eye #(
     .s_tready    (core_ready),
     .s_tlast     (s_axis_plane_tlast),
     .s_tuser     (s_axis_plane_tuser),
-    .capture_ok  (capture),
+    .capture_ok  (plane_capture),
     .sof         (plane_sof),
     .done        (plane_done),
     .error       (plane_error),
@@ -288,7 +289,7 @@ module dms_eye #(
     .s_tready          (core_ready),
     .s_tlast           (s_axis_frame_tlast),
     .s_tuser           (s_axis_frame_tuser),
-    .capture_ok        (capture),
+    .capture_ok        (frame_capture),
     .last_x            (last_box_x),
     .last_y            (last_box_y),
     .sof               (frame_sof),
@@ -432,7 +433,8 @@ module dms_eye #(
     .frame_sof           (frame_sof),
     .frame_done          (frame_done),
     .frame_error         (frame_error),
-    .capture             (capture),
+    .plane_capture       (plane_capture),
+    .frame_capture       (frame_capture),
     .last_box_x          (last_box_x),
     .last_box_y          (last_box_y),
     .pass_start          (pass_start),

@@ -13,7 +13,7 @@ module eye_resampler (
   input  wire [7:0]  last_x,
   input  wire [6:0]  last_y,
   output wire        sof,
-  output reg         done,
+  output wire        done,
   output wire        error,
   output wire        band_clock_enable,
   output reg         eye_req,           // whole-word write
@@ -245,16 +245,7 @@ module eye_resampler (
   end
 
   // DONE
-  reg frame_done_q;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_done_q <= 1'b0;
-      done         <= 1'b0;
-    end else begin
-      frame_done_q <= frame_done;
-      done         <= frame_done_q;
-    end
-  end
+  // done pulses with the frame's last beat, in the cycle of its beat_valid.
+  assign done = frame_done;
 
 endmodule

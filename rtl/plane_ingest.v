@@ -10,7 +10,7 @@ module plane_ingest (
   input  wire        s_tuser,
   input  wire        capture_ok,
   output wire        sof,
-  output reg         done,
+  output wire        done,
   output wire        error,
   output reg  [4:0]  plane_req,    // one-hot PLANE select, whole-word write
   output reg  [8:0]  plane_addr,
@@ -125,16 +125,7 @@ module plane_ingest (
   end
 
   // DONE
-  reg frame_done_q;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_done_q <= 1'b0;
-      done         <= 1'b0;
-    end else begin
-      frame_done_q <= frame_done;
-      done         <= frame_done_q;
-    end
-  end
+  // done pulses with the frame's last beat, in the cycle of its beat_valid.
+  assign done = frame_done;
 
 endmodule

@@ -581,6 +581,40 @@
     check_record_regs(got, what);
   endtask
 
+  // NEXT FRAMES
+  // Beats and errors belong to the frame that they lie in. A frame of the next pair that starts while the
+  // analyzed pair is still in ingest, or an error on the first beats after its last one, leaves the
+  // analyzed pair's record as it is. after < 0 starts the next frame on the stream that ends first at once
+  // after its frame, else the next plane frame's first beat is taken after cycles after the pair's last beat.
+  task automatic next_frame_case(input string what, input int plane_period, input bit next_on_plane,
+                                 input int next_kind, input int next_line, input int next_beat, input int after);
+    logic [63:0] got;
+    longint at, target;
+    core_reset();
+    case_config();
+    clear_irq();
+    stream_stop = 1'b0;
+    stop_at_error = 1'b0;
+    run_stream(1'b1, 0, plane_period, 0);
+    run_stream(1'b0, 0, 0, 0);
+    if (after < 0) begin
+      wait_done(next_on_plane ? SERVICE_PLANE_SOURCE : SERVICE_FRAME_SOURCE);
+      run_stream(next_on_plane, 1, 0, 0, next_kind, next_line, next_beat);
+    end else begin
+      wait_done(SERVICE_PLANE_SOURCE);
+      target = frame_first_cycle + FRAME_BEATS - 1 + after;
+      wait_until(target - 2);
+      run_stream(1'b1, 1, 0, 0, next_kind, next_line, next_beat);
+    end
+    wait_streams();
+    if (after >= 0 && plane_first_cycle != target)
+      fail($sformatf("%s: the next frame started %0d cycles after the last beat", what,
+                     plane_first_cycle - (frame_first_cycle + FRAME_BEATS - 1)));
+    get_record(what, ANALYSIS_LIMIT, got, at);
+    check_record(what, got, expected_mem[0], mask_mem[0]);
+    check_record_regs(got, what);
+  endtask
+
   task automatic test_stream_errors();
     logic [63:0] got;
     logic [31:0] data;
@@ -644,6 +678,31 @@
     analyze_frame(0, "pair after the pairing errors", with_frame(expected_mem[0], 2), mask_mem[0], 1'b1, got);
     check_record_regs(got, "pair after the pairing errors");
     reg_expect(STREAM_ERRORS, stream_errors_sent + 2, "after a good pair");
+
+    // tlast with tuser on an analyzed frame's first beat, on the first start and on the partner's
+    stream_error_case("tlast on the first beat of the plane", 1'b1, ERR_SHORT, 0, 1);
+    core_reset();
+    case_config();
+    clear_irq();
+    stream_stop = 1'b0;
+    stop_at_error = 1'b1;
+    run_stream(1'b0, 0, 0, 0);
+    run_stream(1'b1, 0, 0, 100, ERR_SHORT, 0, 1);
+    wait_streams();
+    get_record("tlast on the first beat of the partner plane", 40000, got, at);
+    check_record("tlast on the first beat of the partner plane", got, error_record(0, FLAG_STREAM_ERROR), ALL_BITS);
+    check_record_regs(got, "tlast on the first beat of the partner plane");
+
+    // an error on the next plane frame's first beat, one and two cycles after the analyzed pair's last beat
+    next_frame_case("next plane's first beat with tlast 1 cycle after the last beat", 0, 1'b1, ERR_SHORT, 0, 1, 1);
+    next_frame_case("next plane's first beat with tlast 2 cycles after the last beat", 0, 1'b1, ERR_SHORT, 0, 1, 2);
+
+    // the next plane frame while the frame stream still carries the analyzed frame, clean and with an error
+    next_frame_case("next plane frame during the ingest", 0, 1'b1, ERR_NONE, 0, 0, -1);
+    next_frame_case("next plane frame with a short line during the ingest", 0, 1'b1, ERR_SHORT, 5, 40, -1);
+
+    // the next frame on the frame stream while a slow plane stream still carries the analyzed plane
+    next_frame_case("next frame-stream frame during the ingest", 500, 1'b0, ERR_NONE, 0, 0, -1);
   endtask
 
   // BACK-PRESSURE
