@@ -52,24 +52,17 @@ set sea_halo_registers 1
 # Registers move a few um after the clusters are placed: 104 um at a reach of
 # 100 um and 100.0 um at 95, so the clusters aim at 92.
 set sea_reach_placed 92.0
-# The bias change legalises about 110 gates at the threshold site, whose street
-# is full around a 30 um box: they spread 700 um, to -7.4 ns. Boxes of 45 um
-# hold each change's gates beside its site.
-set eco_whitespace 45.0
+# The changes' cells abut: in this outline the closure change routes without
+# a marker that way, and a free site beside each would widen their boxes in
+# the narrow streets.
+set eco_cell_padding 0
 
 # LATE CHANGES
-# The read data of the register file reaches hrdata through both changes and
-# the closure's spare multiplexer and buffer. In the compact block the port
-# buffers lie 150 to 300 um from the sites' boxes, so fanout buffers go beside
-# the loads they take over, and clusters near the bus outputs take the full set.
-set eco_fanout_at_loads 1
-set sea_rich_ports {hrdata* hreadyout hresp irq}
-set sea_port_spares {hrdata* irq}
-set sea_port_set {sg13g2_mux2_1 sg13g2_buf_2}
+# The port buffers lie 150 to 300 um from the sites' boxes, so the hrdata
+# paths are timed 2 ns tighter in the layout (constraints/dms_eye_compact_layout.sdc).
 # Clusters added for gaps, and those near the bus outputs, carry no extra
 # flops: with a flop on each, and three on free-running leaves near each
-# output, the workload power rose from 5.36 to 5.70 mW. The hrdata paths are
-# also timed 2 ns tighter in the layout (constraints/dms_eye_compact_layout.sdc).
+# output, the workload power rose from 5.36 to 5.70 mW.
 set sea_gap_flops 0
 
 # PLACEMENT

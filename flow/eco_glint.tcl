@@ -103,13 +103,25 @@ proc insert_before {inst pin master name input connections} {
 
 # A spare flop of SITE becomes register SOURCE: it takes the register's
 # name and D (connected later where DATA is empty), and keeps its clock leaf,
-# reset and place in the scan chain.
+# reset and place in the scan chain. The spares go in order, but a spare that
+# ends a scan chain goes first, so that a register that keeps its reset takes
+# it: a reset-free copy at a chain's end would leave scan_out unknown after
+# reset.
 proc reuse_spare {site source polarity {data ""}} {
-  global spare_next
-  if {![info exists spare_next($site)]} { set spare_next($site) 0 }
-  set spare [$::block findInst spare_${site}_flop_$spare_next($site)]
-  if {$spare eq "NULL"} { stage_fail "no spare flop $spare_next($site) at site $site" }
-  incr spare_next($site)
+  global spare_order
+  if {![info exists spare_order($site)]} {
+    set ends {}
+    set others {}
+    for {set k 0} {$k < 64} {incr k} {
+      set spare [$::block findInst spare_${site}_flop_$k]
+      if {$spare eq "NULL"} continue
+      if {[drives_port [[$spare findITerm Q] getNet]]} { lappend ends $spare } else { lappend others $spare }
+    }
+    set spare_order($site) [concat $ends $others]
+  }
+  if {![llength $spare_order($site)]} { stage_fail "no spare flop left at site $site" }
+  set spare [lindex $spare_order($site) 0]
+  set spare_order($site) [lrange $spare_order($site) 1 end]
   set name [register_inst $source $polarity]
   $spare rename $name
   set d [$spare findITerm D]

@@ -118,9 +118,24 @@ set eco_free_flops_min 16          ;# spare flops left at each site after both c
 set eco_spare_flop sg13g2_sdfrbp_1
 set eco_spare_gates {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1}
 set eco_tie_cell sg13g2_tielo
-set eco_whitespace 30.0            ;# um, side of the reserved box
 set eco_whitespace_reach 150.0     ;# um from the site's centre
-set eco_cell_padding 0             ;# sites kept free on either side of each cell that a change adds
+# The closure change is wiring alone and must leave Metal5 as it is, but it
+# reroutes about 200 whole nets of the register file and the result logic on
+# Metal2 to Metal4, among the glint change's cells. A net of that region with
+# a run on Metal5 cannot be rerouted, and where the glint cells abut, the
+# router cannot reach their pins. The first layout at 135 MHz had three such
+# nets and two walled-in output pins; after the stream-ingest change the full
+# size had seven markers among the glint cells, and with those cells spaced,
+# six nets on Metal5, and the compact block four. So the nets of that region
+# stay below Metal5 in the base and in both functional changes, and every
+# cell that a change adds keeps a free site on either side.
+set eco_low_units {u_ahb_regs u_result_port u_cdc_record}  ;# units whose region keeps its nets below Metal5
+set eco_cell_padding 1             ;# sites kept free on either side of each cell that a change adds
+# With a free site beside every added cell, the bias change's 110 gates at
+# the threshold site did not fit around a 30 um box: legalisation put six of
+# its carry chain 750 um away, and the revision missed setup by 4.3 ns. Boxes
+# of 45 um hold each change's gates beside its site.
+set eco_whitespace 45.0            ;# um, side of the reserved box
 
 # SPARE-CELL SEA
 # Clusters of spare cells on a lattice over the standard-cell area, for
@@ -149,6 +164,19 @@ set sea_kinds {
 # there.
 set sea_rich_units {u_ahb_regs u_result_port u_cdc_record}
 set sea_rich_radius 150.0
+# READ-BACK PATH
+# The glint and bias changes OR their read data in behind the register file's
+# read multiplexer, and the closure change behind each port buffer with a
+# spare multiplexer and buffer. With the region's nets below Metal5 the three
+# changes took 2.9 ns of the hrdata path at 135 MHz, and 1.4 ns more than the
+# base's on the full size, where the closure revision missed its budget by
+# 0.05 ns. So each hrdata and irq port gets its own spare multiplexer and
+# buffer at its pin, clusters near the bus outputs take the full set of gates,
+# and a change's fanout buffers go beside the loads they take over.
+set eco_fanout_at_loads 1
+set sea_rich_ports {hrdata* hreadyout hresp irq}
+set sea_port_spares {hrdata* irq}
+set sea_port_set {sg13g2_mux2_1 sg13g2_buf_2}
 set sea_rich_set {
   sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nor2_1
   sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_o21ai_1 sg13g2_mux2_1
@@ -200,7 +228,6 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_congestion_iterations 50
 set antenna_margin 30
 set route_end_iteration 64
-set eco_low_units {}               ;# units whose region keeps its nets below Metal5
 set eco_low_reach 100.0            ;# um around their cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
