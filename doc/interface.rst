@@ -121,7 +121,9 @@ After a stream error the stream's beats are discarded until its next tuser, and 
 A tuser inside a frame is one error and also starts a frame.
 The frame counter advances at the first start of frame of every pair, including one whose partner never comes, and the pair takes the value before the increment.
 A second start on the same stream while the pairing window is open is a pairing error and opens a new pair.
+If a second start on one stream and a start on the other fall in one cycle while the window is open, the open pair ends with a pairing error and a new pair opens; which of the two starts the new pair takes as its own is free.
 STREAM_ERRORS adds one for every stream error and every pairing error; a time-out is not counted there.
+A beat adds at most one to STREAM_ERRORS, whatever rules it breaks.
 
 Result port
 -----------
@@ -199,7 +201,7 @@ A transfer is taken when hsel, hready and htrans[1] are high.
 Register accesses complete with no wait state.
 Accesses to core space (0x0100 to 0x2FFF) cross to clk_core and complete with wait states, OKAY or ERROR.
 Addresses not listed read as zero and ignore writes, in core space too (0x0124 to 0x0FFF).
-An address that is not word-aligned ends with ERROR, as a wrong size does.
+A wrong size or an unaligned address ends with ERROR at once, also while a commit is in flight.
 Writes to read-only registers are ignored.
 
 Registers
@@ -294,7 +296,7 @@ Core registers
 Core registers are read through the handshake at any time the core is out of reset.
 Each holds its figure for the last completed analysis, except the three event counters, which count since the core's reset.
 The performance counters are 22 bits wide (16 for PERF_FIT_CYCLES) and the event counters 24 bits, wrapping; the bits above read 0, and writes are ignored.
-PERF_ANALYSIS_CYCLES counts from the start-of-frame pulse, two cycles after the first beat at the pins, to the cycle before the record enters the queue.
+PERF_ANALYSIS_CYCLES is E - F - 3, where F is the clk_core edge that takes the pair's first beat and E the edge that writes the record into the queue.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +318,7 @@ PERF_ANALYSIS_CYCLES counts from the start-of-frame pulse, two cycles after the 
      - cycles a lone group ran at a row's end
    * - 0x0110
      - PERF_FIT_CYCLES
-     - cycles of the last pupil fit, from the cycle of its start through the cycle of its done
+     - cycles of the last pupil fit, from the cycle of its start through the cycle of its done; 0 after an analysis that ran no fit
    * - 0x0114
      - PERF_ANALYSIS_CYCLES
      - first pixel to the record's entry into the queue
@@ -410,7 +412,9 @@ Records and status in hclk
 
 Each new record crosses to hclk, where it replaces RECORD_LO/HI, sets STATUS bit 2 and sets IRQ_STATUS bit 0 (bit 1 too for a record with any error flag).
 A RECORD_LO read copies the high word into a hold register that RECORD_HI returns, so the two reads give one record even when a new one arrives between them.
+STATUS bit 2 is set by the first record that reaches hclk after hresetn and is cleared only by hresetn.
 STATUS bit 0 (idle) and bit 1 (core ready) come from the core through synchronizers.
+A STATUS read in the first hclk cycle after hresetn returns bits 0 and 1 as 0, while their synchronizers refill.
 With CTRL.enable clear, STATUS.idle is set only once the core is idle and has seen the enable low, so a table access made after it reads 1 is served.
 Core registers and table words read back 4 clk_core cycles after the core takes the request, plus the synchronizer delays in both directions, about 10 to 12 hclk cycles of wait states in all.
 
@@ -437,7 +441,7 @@ Where requests meet
    * - new record while the previous one is still crossing to hclk
      - the newer record follows once the crossing is free; RECORD_LO/HI end with the newest
    * - even pair while an analysis still runs
-     - not analyzed, counted in FRAMES_DROPPED
+     - not analyzed, counted in FRAMES_DROPPED, if the pair's first beat is taken before the edge two cycles before the previous record enters the queue; from that edge on it is analyzed
    * - core register read during an analysis
      - served
    * - any core-space access while the core is in reset
@@ -453,7 +457,7 @@ Resets
      - clk_core side
      - hclk side
    * - rst_core_n low
-     - tready and res_valid fall at once; the core clears at the third clk_core edge; the queue empties; the frame counter, the last face box and the committed set return to their reset values
+     - tready and res_valid fall at once; the core clears at the third clk_core edge; the queue empties; the frame counter, the last face box and the committed set return to their reset values; the cascade tables keep their contents
      - registers keep their values; a core-space access in flight ends with ERROR; new core-space accesses end with ERROR until STATUS.core_ready returns
    * - rst_core_n high
      - the core is ready after two clk_core edges; a beat in the first cycle after that is taken, and dropped until a pair forms

@@ -60,14 +60,15 @@ Frame pairing and parity
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``core_ctrl`` owns one frame counter for both streams.
-A frame pair starts with the first start of frame seen on either stream, and the other stream must show its start of frame within 4,096 cycles (the pairing window).
+A frame pair starts with the first start of frame seen on either stream, and the other stream must show its start of frame at most 4,096 cycles after the first (the pairing window).
+Pairing does not depend on the analysis: a partner start inside the window completes its pair even after that pair's analysis has ended.
 Every pair advances the frame counter by one, and pairs with an even counter are analyzed.
 The counter starts at zero after the core's reset.
 
-- After reset, and after any stream error, both streams are dropped until the next pair forms.
+- After reset, and after any stream error, both streams are dropped until the next pair forms. Dropped frames are not analyzed; their framing is still checked and counted.
 - A start of frame on one stream without its partner inside the window is a pairing error.
 - An analyzed frame that fails its pairing ends with an error record.
-- An even pair that arrives while the previous analysis still runs, while a table access is in progress, or with the enable bit clear, is not analyzed. The first two cases count in FRAMES_DROPPED.
+- An even pair that arrives while the previous analysis still runs, while a table access is in progress, or with the enable bit clear, is not analyzed. The first two cases count in FRAMES_DROPPED. With the enable clear no pair is counted, even while an analysis runs.
 
 Stream errors
 ~~~~~~~~~~~~~
