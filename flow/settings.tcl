@@ -174,6 +174,10 @@ set sea_rich_radius 150.0
 # buffer at its pin, clusters near the bus outputs take the full set of gates,
 # and a change's fanout buffers go beside the loads they take over.
 set eco_fanout_at_loads 1
+# Setup repair against the layout's tighter hrdata budget (constraints/
+# PRODUCT_layout.sdc) can leave a buffer over the fanout limit, so design
+# repair runs again after it.
+set repair_design_again 1
 set sea_rich_ports {hrdata* hreadyout hresp irq}
 set sea_port_spares {hrdata* irq}
 set sea_port_set {sg13g2_mux2_1 sg13g2_buf_2}
