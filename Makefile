@@ -55,7 +55,7 @@ PLACED := $(FLOW)/6_place_detail
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place early check-floorplan check-sram-inputs equiv picture pictures ci-flow \
         cts clock-report clock-correlation eco-room route finish scan-shift reset-xcheck ingest-rules reset-xcheck-gates utilization \
-        sea-reach channel-budget channel-use power-sources handoff signoff drc-extra integration-figures FORCE
+        sea-reach channel-budget channel-use power-sources handoff signoff drc-extra scan-enable FORCE
 
 all: place
 
@@ -256,21 +256,18 @@ reset-xcheck-gates: $(SYN)/synth.v $(ROUTED).odb
 	@echo "== reset check of the routed netlist"
 	@$(sim_gates) python3 scripts/reset_xcheck.py $(CHECKS)/reset_xcheck_routed $(ROUTED).v
 
-# The integration notes' figures of the routed, extracted base: the mean
-# register clock arrival of both clocks at each corner, and the scan enable
-# tree in shift mode at the slow and fast corners, each in a session of its own.
-INTEGRATION_RUNS := func:slow func:typical func:fast shift:slow shift:fast
-
-integration-figures: $(FLOW)/9_finish.odb scripts/integration_figures.tcl
-	@rm -f $(REPORTS)/integration_figures.txt
-	@for run in $(INTEGRATION_RUNS); do \
-	  mode=$${run%%:*}; corner=$${run#*:}; log=$(REPORTS)/integration_$${mode}_$${corner}.log; \
-	  spef=$(abspath $(FLOW))/9_finish$$(case $$corner in slow) echo .slow;; fast) echo .fast;; esac).spef; \
-	  FIG_MODE=$$mode FIG_CORNER=$$corner FIG_DEF=$(abspath $(FLOW)/9_finish.def) FIG_SPEF=$$spef \
-	    SDC_SHIFT=$(abspath constraints/shift.sdc) $(call run_view,scripts/integration_figures.tcl,$$log) \
-	    || { grep -h "^integration_figures" $$log; tail -3 $$log; exit 1; }; \
-	  grep -h "^integration_figures" $$log >> $(REPORTS)/integration_figures.txt; \
-	done; cat $(REPORTS)/integration_figures.txt
+# The scan enable tree of the routed, extracted base in shift mode, at the
+# slow and fast corners, each in a session of its own, for the integration
+# notes.
+scan-enable: $(FLOW)/9_finish.odb scripts/scan_enable.tcl
+	@rm -f $(REPORTS)/scan_enable.txt
+	@for corner in slow fast; do \
+	  log=$(REPORTS)/scan_enable_$$corner.log; \
+	  FIG_CORNER=$$corner FIG_DEF=$(abspath $(FLOW)/9_finish.def) FIG_SPEF=$(abspath $(FLOW))/9_finish.$$corner.spef \
+	    SDC_SHIFT=$(abspath constraints/shift.sdc) $(call run_view,scripts/scan_enable.tcl,$$log) \
+	    || { grep -h "^scan_enable" $$log; tail -3 $$log; exit 1; }; \
+	  grep -h "^scan_enable" $$log >> $(REPORTS)/scan_enable.txt; \
+	done; cat $(REPORTS)/scan_enable.txt
 
 utilization: $(ROUTED).odb
 	@PLACED_DEF=$(abspath $(ROUTED).def) $(call run_view,scripts/utilization.tcl,$(REPORTS)/utilization.log) \

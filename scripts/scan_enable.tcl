@@ -1,27 +1,22 @@
-# Figures of the integration notes from a routed, extracted layout, one corner
-# and one mode a session:
-#   FIG_MODE func:  the mean clock arrival at the registers of clk_core and of
-#                   hclk, as the port budgets count it
-#   FIG_MODE shift: the scan enable tree, from the scan_en port to every scan
-#                   enable pin that it reaches, its latest arrival, and the
-#                   worst setup and hold slack of the paths from scan_en
+# The scan enable tree of a routed, extracted layout in shift mode, one corner
+# a session: every scan enable pin that the scan_en port reaches, the latest
+# arrival there from the port, and the worst setup and hold slack of the paths
+# from scan_en, for the integration notes.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 proc give_up {message} {
-  puts "integration_figures: FAIL $message"
+  puts "scan_enable: FAIL $message"
   exit 1
 }
 
-foreach name {FIG_DEF FIG_SPEF FIG_CORNER FIG_MODE SDC_FUNC SDC_SHIFT} {
+foreach name {FIG_DEF FIG_SPEF FIG_CORNER SDC_SHIFT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { give_up "$name is not set" }
 }
-foreach name {FIG_DEF FIG_SPEF SDC_FUNC SDC_SHIFT} {
+foreach name {FIG_DEF FIG_SPEF SDC_SHIFT} {
   if {![file readable $::env($name)]} { give_up "no readable $name $::env($name)" }
 }
 set corner $::env(FIG_CORNER)
-set mode $::env(FIG_MODE)
 if {![dict exists $view_libs $corner]} { give_up "no corner $corner" }
-if {$mode ni {func shift}} { give_up "no mode $mode" }
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -29,17 +24,8 @@ read_lef $sram_lef
 foreach file [dict get $view_libs $corner] { read_liberty $file }
 read_def $::env(FIG_DEF)
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
+read_sdc $::env(SDC_SHIFT)
 read_spef $::env(FIG_SPEF)
-
-if {$mode eq "func"} {
-  foreach clock {clk_core hclk} {
-    if {[catch {mean_clock_arrival $clock} mean]} { give_up "no mean arrival of $clock: $mean" }
-    if {![string is double -strict $mean]} { give_up "mean arrival of $clock reads '$mean'" }
-    puts [format "integration_figures: %s %s mean register clock arrival %.3f ns" $corner $clock $mean]
-  }
-  exit 0
-}
 
 # SCAN ENABLE TREE
 # Every input pin that the scan_en port reaches through buffers and inverters.
@@ -90,7 +76,7 @@ set pins [get_pins $sinks]
 set setup [get_property [lindex [find_timing_paths -from [get_ports scan_en] -path_delay max] 0] slack]
 set hold [get_property [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min] 0] slack]
 if {![string is double -strict $setup] || ![string is double -strict $hold]} { give_up "no slack from scan_en" }
-puts [format "integration_figures: %s scan_en reaches %d pins through %d buffers and inverters" $corner [llength $sinks] $buffers]
-puts [format "integration_figures: %s scan_en latest arrival %.3f ns from the pin" $corner $latest]
-puts [format "integration_figures: %s scan_en worst setup slack %.3f ns, worst hold slack %.3f ns (shift mode)" $corner $setup $hold]
+puts [format "scan_enable: %s scan_en reaches %d pins through %d buffers and inverters" $corner [llength $sinks] $buffers]
+puts [format "scan_enable: %s scan_en latest arrival %.3f ns from the pin" $corner $latest]
+puts [format "scan_enable: %s scan_en worst setup slack %.3f ns, worst hold slack %.3f ns (shift mode)" $corner $setup $hold]
 exit 0
