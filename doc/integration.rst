@@ -16,8 +16,7 @@ Four revisions are delivered:
 - closure, the bias revision with the eyes-closed interrupt, made on the bias database by a metal-only change, in which the same cells stay in the same places and only the wiring changes
 
 ``make handoff`` builds the views of each revision from its own routed database into ``build/handoff/base``, ``build/handoff/glint``, ``build/handoff/bias`` and ``build/handoff/closure``, and writes ``build/handoff/compare.txt``, which says view by view whether the four revisions' files are equal.
-The column below is from release run r10, which built base, glint and bias.
-The closure revision has not been through a release run yet, so its views are not in the column.
+The column below is from the record runs r25 of the three products, which give the same answer for each.
 The file names are those of the full size.
 A derivative's views carry its product's name in place of dms_eye (see Products and cell names).
 
@@ -26,13 +25,13 @@ A derivative's views carry its product's name in place of dms_eye (see Products 
 
    * - view
      - file
-     - equal in base, glint and bias
+     - equal in base, glint, bias and closure
    * - layout
      - dms_eye.gds
      - no
    * - abstract
      - dms_eye.lef
-     - yes
+     - in base, glint and bias; the closure's differs in the antenna areas of the output pins whose nets it reroutes and in the order of the supply pins
    * - timing, slow, typical and fast
      - dms_eye_<corner>.lib, one session per corner, written from the functional SDC without the driving-cell lines
      - no (the same pins and arcs; the delays differ)
@@ -53,7 +52,7 @@ A derivative's views carry its product's name in place of dms_eye (see Products 
      - no
 
 The revisions differ only inside the block.
-In base, glint and bias the ports, the pin order, the abstract and the constraints are the same, so one chip floorplan and one set of chip constraints serve all three.
+In all four the ports, the pin order, the pin shapes and the constraints are the same, so one chip floorplan and one set of chip constraints serve them all; the closure's abstract differs from the others' only in the antenna areas of the output pins whose nets it reroutes and in the order of the supply pins.
 The sign-off of the closure revision holds its ports, pin shapes and outline to those of the bias revision.
 At the registers, glint adds GLINT_THRESHOLD and bias adds EYE_BIAS to the configuration set (addresses, reset values and fields in each revision's interface description); both load at a commit as the other members of the set do.
 Closure adds CLOSURE at 0x0038 and bit 3 (eyes closed) of IRQ_STATUS and IRQ_ENABLE.
@@ -106,8 +105,6 @@ The interface description still names the design dms_eye, because a derivative h
 
 Inside the sign-off every product is the design dms_eye.
 The RTL top, the synthesized and routed netlists, the routed database and the GDS that DRC and LVS judge all keep that name, so equivalence runs on the netlists as built and LVS on the layout as built, both with the top dms_eye.
-The signed-off GDS of release 1.3 (full size) and release 1.4 (compact) therefore stay as they are and need no new sign-off.
-Release 1.4 delivered the compact views under the name dms_eye, and they now carry dms_eye_compact.
 
 A derivative's views are first written under dms_eye into handoff/as_built/REVISION of its build folder.
 scripts/handoff_names.py then writes the copies under the product's name and holds each to its source.
@@ -137,7 +134,23 @@ Clocks
 ------
 
 - clk_core must arrive at the block's pin with the latency that balances the ISP's launch registers against the block's own insertion delay, at most 3.0 ns at the slow corner.
-- The block's clk_core latency, the mean clock arrival at its registers with extracted parasitics, is 1.84 ns at the slow corner, 1.22 ns at the typical and 0.87 ns at the fast one in the base, glint and bias revisions (release run r10). It is set by the trunk that the flow builds (doc/plan.rst), not by a tree-builder setting.
+- The block's clock latency is the mean clock arrival at its registers with extracted parasitics and the sign-off's derates, from which the port budgets count. The table gives it for each product's base revision from the sign-off of its record run r25; the glint, bias and closure revisions lie within 0.032 ns of their base on hclk and 0.003 ns on clk_core. It is set by the trunk that the flow builds (doc/plan.rst), not by a tree-builder setting. Balancing the ISP's launch registers or the AHB fabric to another latency takes hold or setup margin from the stream or bus inputs, which are timed with a minimum delay of 0 from this arrival.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - product
+       - clk_core, slow / typical / fast (ns)
+       - hclk, slow / typical / fast (ns)
+     * - full size, dms_eye
+       - 2.448 / 1.562 / 1.068
+       - 0.918 / 0.583 / 0.389
+     * - compact, dms_eye_compact
+       - 2.446 / 1.557 / 1.065
+       - 0.903 / 0.572 / 0.382
+     * - 135 MHz, dms_eye_135
+       - 2.484 / 1.583 / 1.082
+       - 0.914 / 0.579 / 0.385
 - hclk is asynchronous to clk_core. The AHB fabric balances its tree against the block's hclk insertion delay.
 - Port budgets are counted from the mean clock arrival at the block's registers, so the chip's timing sees the block's inputs and outputs as if its registers were at the pins with the listed budgets (ISP streams 4.3 ns, result record 4.8 ns, AHB-Lite 4.5 ns in and 5.0 ns out).
 
@@ -155,13 +168,37 @@ Power
 - The chip's TopMetal2 straps are expected to run horizontally across the block and to connect to every TopMetal1 strap they cross. The static IR drop figure of the block assumes feed points at those crossings, with a TopMetal2 pitch of 100 um per net: VDD rows at y = 50 + 100 k um and VSS rows 50 um above them, in block coordinates. scripts/power_sources.py writes those points from the routed DEF into signoff/dms_eye.sources.toml.
 - The block's share of the static drop is 3% per rail. The chip's own drop down to the feed points comes on top and must be budgeted at chip level.
 - The SRAM array supply (VDDARRAY) is joined to VDD inside the block.
-- From release 1.1 every unit's registers stop behind a clock gate while the unit is idle. At the workload run (one frame pair at 60 fps and its analysis) the block takes 5.55 mW at the typical corner, of it 3.42 mW in the clock network (run r12); most of it flows during the analysis, which opens the gates of the cascade, pupil and control units for a few per cent of the frame time, so the block's current steps up for that time and back while the streams come in.
-- In shift mode scan_en opens every clock gate, so a scan shift clocks all 8,318 scan flops in every cycle.
+- From release 1.1 every unit's registers stop behind a clock gate while the unit is idle. At the workload run (one frame pair at 60 fps and its analysis) the base revision takes 5.50 mW at the typical corner in the full size, of it 3.21 mW in the clock network, 5.53 mW (3.19) in the compact block and 6.42 mW (3.69) at 135 MHz (sign-off of run r25); most of it flows during the analysis, which opens the gates of the cascade, pupil and control units for a few per cent of the frame time, so the block's current steps up for that time and back while the streams come in.
+- In shift mode scan_en opens every clock gate, so a scan shift clocks every scan flop in every cycle: 8,504 in the full size, 8,509 in the compact block and 8,558 at 135 MHz, the spare flops included (the stitch reports of run r25).
 
 Test
 ----
 
 - Scan: eight chains, seven on clk_core and one on hclk (chain 7). In shift mode scan_en and test_mode are high and both clocks run at 40 ns. The chain lengths are in the stitch report of the flow.
-- scan_en is timed in shift mode as an input of both clocks with a budget of 10 ns of the 40 ns shift period, so the tester may switch it in any cycle between shift and capture. Its buffer tree to the 8,306 scan enables of the scan flops and clock gates takes at most 5.8 ns from the pin at the slow corner, with 22.76 ns of setup slack and 0.85 ns of hold slack (release run r10).
+- scan_en is timed in shift mode as an input of both clocks with a budget of 10 ns of the 40 ns shift period, so the tester may switch it in any cycle between shift and capture. Its buffer tree reaches the scan enables of the scan flops and clock gates; the table gives its latest arrival from the pin and the worst slack of the paths from scan_en in shift mode (``make scan-enable`` on the base of each record run r25).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - product
+       - scan enable pins
+       - latest arrival, slow / fast (ns)
+       - setup slack, slow (ns)
+       - hold slack, slow / fast (ns)
+     * - full size
+       - 8,548
+       - 7.417 / 2.944
+       - 21.231
+       - 1.188 / 0.380
+     * - compact
+       - 8,552
+       - 9.618 / 3.664
+       - 19.023
+       - 0.575 / 0.129
+     * - 135 MHz
+       - 8,601
+       - 10.743 / 4.188
+       - 17.914
+       - 0.638 / 0.203
 - test_mode bypasses the core reset synchronizer, so rst_core_n resets the core directly in test.
 - The SRAM BIST inputs are tied off in the block; the SRAMs are tested through the functional path.

@@ -363,6 +363,7 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 
 Release 1.1 changed the RTL once after that freeze, for power: the release 1.0 power report gave 34.8 mW at the workload run against the goal of 24 mW, with 4,562 registers clocked in every cycle.
 The clock gates of that change (see Clock gates and power) are in commit a686ecf, which is the RTL freeze of release 1.1; the outline stays as fixed at release 1.0. Release 1.2 keeps that RTL and changes only the layout flow (see Clocks and resets).
+The stream-ingest change (commit 1437f8f) changes core_ctrl, plane_ingest, eye_resampler and the top once more, for a fault on legal input: the analysed pair was charged with the beats and errors of other frames (see Stream errors). Its synthesis gives 36,801 cells besides the ten macros, and the outline stays as fixed.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -555,6 +556,9 @@ The window registers of ``pupil_gradient`` now sit behind the unit's gate, and s
 A held copy without a reset never takes the spare flop that ends a scan chain, so that scan_out is known after reset in every revision.
 Glint adds 144 cells and reuses 35 spare flops, bias adds 146 and reuses 32, with no other instance moved (run r17; bias added 147 at release 1.1). After both, every site keeps at least 16 spare flops (16 at the regfile, pending and active sites, 32 and 29 at the threshold and window sites), which the bias revision's own ECO room check requires.
 
+Every product follows three rules that the 135 MHz grade met first (see its Late changes), set in flow/settings.tcl: the late-change region keeps its nets below Metal5 in the base and in both functional changes (``eco_low_units``); every cell that a change adds keeps a free site on either side, in whitespace boxes 45 um square (``eco_cell_padding``, ``eco_whitespace``; the compact block keeps its cells abutting); and each hrdata and irq port has its own spare multiplexer and buffer at its pin, with the full gate set in the clusters near the bus outputs and a change's fanout buffers beside their loads (``sea_port_spares``, ``sea_rich_ports``, ``eco_fanout_at_loads``).
+On the full size, laid out again after the stream-ingest change without them, the closure change left seven routing markers among the abutting glint cells, and with the free sites alone it had to reroute six nets with runs on Metal5; the compact block had four (run r25).
+
 Spare-cell sea
 ~~~~~~~~~~~~~~
 
@@ -592,7 +596,7 @@ Compact derivative
 ------------------
 
 dms_eye_compact is the same block in three quarters of the full-size die area.
-It is built from the same netlist, with the RTL frozen at a686ecf, and its glint, bias and closure revisions come from the same patches in eco/ and the same ECO scripts.
+It is built from the same netlist as the full size, and its glint, bias and closure revisions come from the same patches in eco/ and the same ECO scripts.
 Only the layout is new, a 1.5:1 outline at 60% starting utilization with the macros in two columns instead of rows of three.
 One set of flow scripts builds both products.
 ``make PRODUCT=dms_eye_compact`` reads flow/compact.tcl after flow/settings.tcl, builds in build/compact and signs off with signoff/dms_eye_compact.toml and its glint, bias and closure configurations.
@@ -813,17 +817,17 @@ Late-change room
 ~~~~~~~~~~~~~~~~
 
 The ECO sites, their spare flops and gates, and the spare-cell sea follow the full-size rules (see Late changes), with the settings below in flow/compact.tcl.
-The full-size flow does not use them.
 On a first compact layout the bias change missed setup by 7.4 ns at the threshold site.
 The threshold register's clock leaf spans street C, and placement had pulled the site's spares 500 um east along it.
 The change's gates, about 110 of them, were legalized around a 30 um box in a full street and spread over 700 um.
 
 - The spares of each site are laid in lines of up to 120 um, four or five flops a line, beside the site's registers and held there as the sea's clusters are (``eco_spares_held``), so that placement cannot pull them along a long leaf.
-- The whitespace boxes are 45 um square, against 30 um at full size (``eco_whitespace``), so that each change's gates are legalized beside its site.
-- A buffer that a change adds for the fanout limit is placed at the centre of the loads that it takes over, not in the site's box (``eco_fanout_at_loads``). The register file's read data reaches hrdata through both changes and the closure's spare multiplexer and buffer, and in the compact block the port buffers lie 150 to 300 um from the sites' boxes.
+- The whitespace boxes are 45 um square (``eco_whitespace``), so that each change's gates are legalized beside its site; every product has them since the stream-ingest change.
+- A buffer that a change adds for the fanout limit is placed at the centre of the loads that it takes over, not in the site's box (``eco_fanout_at_loads``, every product since the stream-ingest change). The register file's read data reaches hrdata through both changes and the closure's spare multiplexer and buffer, and in the compact block the port buffers lie 150 to 300 um from the sites' boxes.
+- The changes' cells abut (``eco_cell_padding`` 0): the closure change routes without a marker that way here.
 - The read registers under the pin edges lie inside the macros' halos, and in the narrow streets the nearest cluster of the sea can miss them, so they count for the sea's reach too (``sea_halo_registers``).
 - Registers move a few um after the clusters are placed. With the clusters aimed at 100 um the farthest register ended 104 um from a cluster, and at 95 um it ended at 100.0 um, so the clusters aim at 92 um (``sea_reach_placed``) and every register stays within 100 um.
-- Clusters within 150 um of the hrdata, hreadyout, hresp and irq pins take the second set of 18 gates, as the clusters near the register file do, but not their three flops on free-running leaves (``sea_rich_ports``), because a change that ends at an output port lands there and needs gates.
+- Clusters within 150 um of the hrdata, hreadyout, hresp and irq pins take the second set of 18 gates, as the clusters near the register file do, but not their three flops on free-running leaves (``sea_rich_ports``, every product since the stream-ingest change), because a change that ends at an output port lands there and needs gates.
 - Each hrdata and irq port has a spare sg13g2_mux2_1 and sg13g2_buf_2 of its own just inside its pin (``sea_port_spares``), because a read-back change ORs its term in behind the port buffer and then drives the port anew. The pins are placed once, before these spares, and keep their places, so that the spares sit at them.
 - Clusters added for gaps carry gates only (``sea_gap_flops``). With a flop in every cluster and the free-running flops near the outputs, the workload power rose from 5.36 to 5.70 mW.
 - The layout stages time hrdata 2.0 ns tighter than its 5.0 ns output budget (constraints/dms_eye_compact_layout.sdc, which reads constraints/func.sdc and tightens only that delay), so that repair keeps room in the base for the glint and bias OR gates and the closure's multiplexer and buffer. The sign-off, the late changes' own timing and the hand-off views use constraints/func.sdc. With the budget alone the closure revision's read path kept +0.16 ns at sign-off on one layout and missed on another.
@@ -879,7 +883,7 @@ Speed grade at 135 MHz
 ----------------------
 
 The next SoC runs its ISP and clock spine at 135 MHz, so ``dms_eye_135`` is the full-size block with clk_core at 7.407 ns in functional mode.
-The RTL (a686ecf), the glint, bias and closure patches, the outline, the floor plan, the pins, the power grid, the scan chains, the ECO sites and the spare-cell sea are those of the full size.
+The RTL, the glint, bias and closure patches, the outline, the floor plan, the pins, the power grid, the scan chains, the ECO sites and the spare-cell sea are those of the full size.
 Every other figure of the specification holds as it is: 0.26 ns of setup and 0.05 ns of hold uncertainty, hclk at 10 ns, scan shift at 40 ns, the OCV derates, hold at the fast corner, the port budgets in ns against the mean clock arrival, insertion delay and skew, IR drop, layers and the ECO rules.
 The bounds that the constraints set to one core period follow the period: the reset input, the scan ports and the crossing into clk_core.
 
@@ -966,7 +970,8 @@ Late changes
 ~~~~~~~~~~~~
 
 The changes are the same scripts as at full size, and the ECO rules do not change.
-Four things differ, each set in flow/speed_135.tcl after a first layout at 7.407 ns showed its cause (run r23):
+Four things differed from release 1.3's full size, each set after a first layout at 7.407 ns showed its cause (run r23).
+The region below Metal5, the free sites and the port spares hold in every product since the stream-ingest change (flow/settings.tcl); the tighter hrdata timing and the sea's aim stay in flow/speed_135.tcl.
 
 - The closure revision is wiring alone, and its frozen layers include Metal5, but it reroutes about 200 whole nets of the register file and the result logic on Metal2 to Metal4. Three of them had short runs on Metal5 at first. So the nets whose pins all lie within 100 um of the cells of ``ahb_regs``, ``result_port`` and ``cdc_record`` (the sea's rich units), and which reach a named register of those units, a spare cell or a port, stay on Metal2 to Metal4 in the base (about 1,500 nets, flow/eco_region.tcl), and the glint and bias changes keep their own nets in that box below Metal5 too. Keeping every net of the box below Metal5 (4,742 nets) left the closure's global route congested there.
 - Two output pins of the glint change's cells stood walled in by their abutting neighbours, so every cell that a change adds keeps a free site on either side (``eco_cell_padding``). The boxes are then 45 um square, as in the compact block, and the sites' spares are held in lines beside their registers (``eco_spares_held``), because with 30 um boxes the bias change's carry chain was legalised 750 um away, and with the larger boxes the threshold site's registers ended more than 150 um from theirs.

@@ -258,3 +258,13 @@ Hold before the clock tree is with ideal clocks and is closed by the delay cells
      - 0
      - 36,920
      - r24_release.rst
+   * - r25
+     - 1437f8f to 8849b16
+     - stream-ingest change: the three products laid out again; eleven runs, the record runs r25i (compact, 135 MHz, from a fresh clone of 1e4800f) and r25k (full size, from a fresh clone of 8849b16) with ``--record``: SIGNOFF PASS for the twelve revisions, own scripts passed
+     - +0.885 full size, +0.919 compact, +0.295 135 MHz base on clk_core; closures +0.399, +0.564 and +0.135 on hclk (sign-off)
+     - 0
+     - +0.098, +0.076, +0.094 (fast, sign-off)
+     - 0 in the final reports of the full size and the compact block; 1 track on 1 gcell edge at 135 MHz, with free tracks
+     - 0
+     - 36,801 (115 MHz), 37,280 (135 MHz)
+     - r25_stream_ingest.rst
