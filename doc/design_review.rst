@@ -5,6 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 A second reading of the plan added six more cases (S1 to S6), and the eyes-closed interrupt of the closure revision six more (C1 to C6).
 The compact derivative's outline was reviewed in the same way, and its cases are K1 to K9.
 The 135 MHz speed grade's cases are G1 to G8, and the findings on the comparison, the overflow figure and the cell names of release 1.4 are V1 to V3.
+The eight-macro derivative dms_eye_m8 has cases D1 to D3; that product is planned and has locked limits, but it is not built at this commit, so their covering runs have not been made.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 
 .. list-table::
@@ -221,6 +222,21 @@ Each row gives the failing case, its severity, the fix now in the specification,
      - minor
      - The sign-off, equivalence and LVS judge each layout as built, with the top dms_eye, and the sign-off command takes no other top name. A derivative's hand-off views are written under its product's name (dms_eye_compact, dms_eye_135) in the GDS top cell, the LEF macro, the Liberty library and cell, the netlist module, the SPEF design, the SDC and the file names, and each is held to the view it came from but for the name (integration notes, Products and cell names). The released GDS do not change.
      - ``make handoff`` in run r24 (``scripts/handoff_names.py``, 13 views of each revision); seen to fail on eight tampered copies
+   * - D1
+     - The design description names the top and its files and nothing else, so a top parameter for the plane map is never set by the sign-off or the flow: dms_eye_m8's bench, coverage and mutants would judge the ten-macro RTL, and its equivalence would fail against an eight-macro netlist; editing the released files could rename the plane instances that the flow, the sign-off's A_DOUT rule and the memory gate checker name.
+     - serious
+     - The released RTL files stay unchanged; the derivative is built from its own design description, its change applied to a copy as the late-change revisions are, with glint, bias and closure on top of it.
+     - not run: the derivative is not built at this commit (planned: the released products' netlists and GDS unchanged, and dms_eye_m8's bench, mutants and equivalence on the eight-macro RTL)
+   * - D2
+     - The change reaches beyond the two decodes: the memory gate checker, the GDS merge, the macro lists, the flow's macro table, the product list and the engine's 9-bit plane address all name or assume ten 512x64 memories.
+     - serious
+     - The plan lists each: top multiplexers, the engine's 10-bit plane address, a gate checker for eight memories, the GDS merge, the macro lists, the flow's macro table and the product list.
+     - not run: the derivative is not built at this commit (planned: make bench-lanes with its gate checker, a plane write and read-back run seen failing on a map off by one row, its GDS merge and LVS)
+   * - D3
+     - An early clock tap for PLANE0 and PLANE1 would break R6 (SRAM pins at most 0.15 ns early) and is not needed: the 1024x64 read leaves about +0.30 ns with the register under its pin.
+     - serious
+     - No early tap; each plane read register under its own A_DOUT pin, A_DOUT unbuffered; R6 holds.
+     - not run: the derivative is not built at this commit (planned: its path classes, SRAM read stage by stage, and the clock report's SRAM offsets)
 
 Not changed
 -----------

@@ -188,3 +188,21 @@ Own checks of the base (make signoff's log):
      - 1 edge by 1 track, then 0
      - 1 edge by 1 track
      - 2 edges by 2 tracks, then 1 by 1 after repair; Metal5 total 1 in the final report
+
+CI
+--
+
+``bash .ci/run`` from a fresh clone of c818468 beside the project, with an empty build folder and an empty HOME: 29 steps passed in 803 s, among them the lock check, the test command (269 s), the directed bench of the ingest rules and the bench at four lane counts (222 s).
+
+Extra DRC
+---------
+
+The kit's extra rules (``make drc-extra`` and its revision targets; 862 KLayout rules) ran alone, one or two at a time beside the record runs:
+
+- full size, base (r25k's GDS): passed, 2,411 s
+- full size, closure (a build whose GDS equals r25k's apart from the date fields): passed, 2,931 s
+- compact, base, glint and closure (r25i's GDS): passed, 1,841, 1,801 and 1,613 s
+- 135 MHz, base and closure (r25i's GDS): passed, 2,263 and 2,428 s
+
+A first run on the full size's base failed its GDS-against-database items (696,961 shapes missing): the base GDS of that build was the first layout's, because ``make eco-closure`` does not rebuild the base GDS, while its routed DEF was the final one. It was run again on r25k's GDS.
+The extra rules were not run on the GDS of the full size's glint and bias, the compact block's bias and the 135 MHz grade's glint and bias revisions.
